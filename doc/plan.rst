@@ -1,0 +1,486 @@
+Gelnhausen-BGS specification
+============================
+
+Gelnhausen-BGS is the ambient-light estimator and histogram background
+subtractor of a 64x64 SPAD flash lidar. It sits between the TDC array readout
+and the peak detector, one instance per chip. While a row is measured it builds
+a 64-bin histogram for each of the row's 64 pixels from four event lanes, and
+counts each pixel's out-of-gate events as its ambient estimate. At the row end
+it stores the ambient counts in a map of the whole frame, filters the map with
+a 3x3 box, turns the filtered count into a per-bin photon probability, removes
+the pile-up-shaped expected background from every bin, clears the histograms
+and streams the result to the peak detector.
+
+The block is one flat level, ``bgs`` (top module ``bgs``), in sky130hd with
+eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It is clocked by ``clk``
+(75 MHz) and configured over APB3 on ``pclk`` (25 MHz, asynchronous). The ports
+and registers are specified in the interface description; this document gives
+the behaviour behind them, the number formats, the floorplan and the clocking.
+
+RTL freeze has not been declared.
+
+Overview of operation
+---------------------
+
+A row has three phases.
+
+1. Accumulation. ``ev_ready`` is high. Each cycle every lane can deliver one
+   event. In-gate events increment a 16-bit bin of the lane's histogram bank,
+   out-of-gate events increment one of the lane's 16 ambient counters.
+2. Row end. A beat with ``ev_row_end`` high is accepted, with or without
+   events. ``ev_ready`` falls in the next cycle. The lane pipelines empty.
+3. Drain. The row's ambient counts are written into the ambient map. Each
+   pixel's 3x3 box sum gives p, the generators produce the expected background
+   of every bin, the bins are read, reduced, cleared and sent as 512 beats of
+   eight bins on ``hist_data``. When the last clear has been written,
+   ``ev_ready`` rises again if ``CTRL.ENABLE`` is set.
+
+The units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - ``bgs_lane``
+     - 4
+     - event input register, gate split, histogram read-modify-write with word
+       forwarding, 16 ambient counters, histogram bank
+   * - ``bgs_sram_512x32``
+     - 8
+     - wrapper of the kit macro (port 1 reads, port 0 writes, ``dout0`` unused)
+   * - ``bgs_ambient_map``
+     - 1
+     - the four ambient banks, the row write and the neighbour-row reads
+   * - ``bgs_box_filter``
+     - 1
+     - 3x3 box sum per pixel with edge rows and columns replicated
+   * - ``bgs_prob``
+     - 1
+     - p and q from the box sum and ``RECIP``
+   * - ``bgs_generator``
+     - ``NUM_GENERATORS`` (2 or 4, built with 4)
+     - expected background, two bins a cycle, with its seed unit
+   * - ``bgs_drain``
+     - 1
+     - drain sequencer, bank reads and clears, saturating subtract, beat
+       assembly, output skid buffer
+   * - ``bgs_ctrl``
+     - 1
+     - clear after reset, row-end interlock, ``ev_ready``
+   * - ``bgs_apb_bridge``, ``bgs_regs``
+     - 1, 1
+     - APB3 slave on ``pclk``, request handshake into the core, register file
+   * - ``bgs_clock_gate``, ``bgs_sync2``, ``bgs_reset_sync``
+     - several
+     - wrappers of ``sky130_fd_sc_hd__sdlclkp``, two-flop synchronizer, reset
+       synchronizer with test bypass
+
+Histogram accumulation
+----------------------
+
+Lane l serves pixels 16l to 16l+15 of the current row. Its bank is a
+512x32 macro that holds word ``{pixel[3:0], bin[5:1]}``, with the bin of even
+index in bits 15:0 and the odd bin in bits 31:16. A bin counts up to 65535 and
+then holds (saturates).
+
+An event is accepted at edge t when ``ev_valid[l]`` and ``ev_ready`` are both
+high. The pipeline of an in-gate event is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - t
+     - the input register captures valid, pixel, bin and gate
+   * - t+1
+     - port 1 captures the read address; the macro drives ``dout1`` after the
+       falling edge
+   * - t+2
+     - the read register next to the macro captures ``dout1``
+   * - t+3
+     - the write register captures the incremented word (forwarding applied)
+   * - t+4
+     - port 0 captures the write; the array is written at the falling edge
+       that follows
+
+A bin write therefore completes four cycles after its event is accepted,
+within the five that the requirements allow.
+
+A read captured at edge t+1 sees writes captured by port 0 at edge t or
+earlier. A write captured at the same edge as a read of the same word makes
+the macro return undefined data for the whole word, whichever half is written.
+An event therefore misses the results of the three events accepted before it
+(distances 1, 2 and 3), and forwarding works on whole words. The write
+register and two history registers (``hist1``, ``hist2``) each hold a valid
+bit, the 9-bit word address and the 32-bit word. The history advances every
+cycle: ``hist1`` takes the write register and ``hist2`` takes ``hist1``. An
+out-of-gate event, an empty lane or a cycle with ``ev_ready`` low enters the
+write register as invalid. At the increment, the read word is replaced by the
+newest valid entry whose address matches, in the order write register,
+``hist1``, ``hist2``. The half selected by ``bin[0]`` is incremented with
+saturation and the other half is passed through. Port 0 writes the whole word
+(all four byte masks) when the write register is valid.
+
+Every event of a lane is counted exactly once, whatever the distance between
+hits on one bin or on the two bins of one word. The testbench checks
+distances 1 to 4 on one bin and on both halves of one word.
+
+The valid bits are not cleared at a row end. The events of the row-end beat
+are still in the pipeline at that edge and their writes are captured at t+4.
+Because ``ev_ready`` is low from t+1, only invalid entries follow, and by edge
+t+3 every forwarding entry holds either a result that port 0 writes by t+4 or
+an invalid entry. No entry can be valid when the drain clears a word, so the
+first event of the next row reads the cleared word. The drain starts reading
+no earlier than edge t+5.
+
+Ambient counters and map
+------------------------
+
+Each lane keeps 16 saturating 16-bit counters in flip-flops. An out-of-gate
+event accepted at edge t increments the counter of its pixel at edge t+1. The
+counters hold their values during the drain and are cleared at the edge at
+which ``ev_ready`` rises after the drain.
+
+The ambient map holds a 16-bit count for each of the 4,096 pixels of a frame.
+Row r lives in ambient bank ``r mod 4`` at words ``(r div 4) * 32 + c / 2``,
+with the even column c in bits 15:0. During the drain of row r the 64 counts
+are written there, one word a cycle. Rows above r hold this frame's counts,
+rows below r still hold the previous frame's, which is what the filter needs.
+After reset the map is zero.
+
+Box filter
+~~~~~~~~~~
+
+For pixel c of row r the box sum is
+
+   S = sum over dr, dc in {-1, 0, 1} of A(clamp(r + dr), clamp(c + dc))
+
+with clamp to 0..63, so that edge rows and columns are replicated. A(r, x) is
+the current counter of column x, and A(r', x) for r' != r is the map word of
+row r'. Rows r-1 and r+1 are always in banks other than ``r mod 4``, so the
+row write never meets a filter read. S is at most 9 x 65535 and is held in 20
+bits.
+
+Per-bin probability
+~~~~~~~~~~~~~~~~~~~
+
+``RECIP`` is an unsigned fraction with 32 fraction bits, the host's value of
+1 / (9 x shots x out-of-gate bins), so that p = S x RECIP x 2^-32. p is held
+in 23 fraction bits:
+
+   p_raw = min(floor(S x RECIP / 2^9), 2^23 - 1)
+
+   q_raw = min(2^23 - p_raw, 2^23 - 1)
+
+q = 1 - p is exact except for p_raw = 0, where q_raw is 2^23 - 1. Every
+expected count is zero there, so the difference never shows.
+
+Expected background
+~~~~~~~~~~~~~~~~~~~
+
+N is ``SHOTS`` (16 bits). E_k, the expected background of bin k, is held with
+8 fraction bits in 24 bits (values below 65536). Every product is truncated
+(floor). With E in units of 2^-8 and q-powers in units of 2^-23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Four generators
+     - Two generators
+   * - E_0
+     - floor(N x p_raw / 2^15)
+     - the same
+   * - q2
+     - floor(q_raw^2 / 2^23)
+     - the same
+   * - q4
+     - floor(q2^2 / 2^23)
+     - not used
+   * - E_1
+     - floor(E_0 x q_raw / 2^23)
+     - the same
+   * - E_2
+     - floor(E_0 x q2 / 2^23)
+     - by the recursion
+   * - E_3
+     - floor(E_1 x q2 / 2^23)
+     - by the recursion
+   * - E_(k+s), k >= 0
+     - s = 4: floor(E_k x q4 / 2^23) for k >= 0 (E_4 onwards)
+     - s = 2: floor(E_k x q2 / 2^23) (E_2 onwards)
+
+The bin's background is the rounded value Er_k = floor((E_k + 128) / 256),
+which is at most 65535, and the output bin is max(h_k - Er_k, 0). The two
+settings of ``NUM_GENERATORS`` round differently, so the testbench reads the
+generator count from the ``ID`` register. The reference model sweeps N, p and
+k and checks that Er_k lies within one count of the exact N x p x (1-p)^k for
+p = p_raw / 2^23. The worst distance seen so far is 0.56 counts with four
+generators and 0.63 with two (``make model``).
+
+Row end and drain
+-----------------
+
+A row end is accepted at edge t when ``ev_row_end`` and ``ev_ready`` are both
+high, whatever ``ev_valid`` is. ``ev_row`` is sampled at the same edge and
+becomes ``hist_row`` of the row's beats and ``STATUS.ROW``. Events in the
+row-end beat belong to the ending row. At edge t+5 the drain starts:
+``RECIP`` and ``SHOTS`` are sampled, the row write into the map begins and
+the filter starts on the first pixels.
+
+Beat b (0 to 511) of a row carries, for each lane l, word j = b mod 32 of
+pixel 16l + b div 32, that is bins 2j and 2j+1, in ``hist_data[32l+31:32l]``
+with the even bin low. ``hist_last`` marks beat 511. Each lane bank is read
+one word a cycle in beat order. A word is cleared through port 0 after its
+data has been registered in a cycle in which the drain pipeline advanced.
+
+The generators consume p one pixel ahead of the bins they produce. The filter
+and ``bgs_prob`` run two pixels ahead: while pixel m is produced, each seed
+unit computes the seeds of pixel m+1 and the filter computes p for pixel m+2.
+Before the first beat the drain waits for the seeds of pixel 0. With
+``hist_ready`` high the first beat is presented no later than 64 cycles after
+the row end is accepted, and the 512 beats leave in consecutive cycles with
+four generators (1,024 cycles, one beat every second cycle, with two).
+
+When port 0 has captured the last clear, ``ev_ready`` rises in the next cycle
+if ``CTRL.ENABLE`` is 1, and the ambient counters are cleared at that edge.
+Beats still held in the output buffer leave as ``hist_ready`` allows and the
+next row's accumulation proceeds meanwhile. A following drain waits until the
+output buffer has room, so beats of two rows never interleave.
+
+Generators and seed units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 24 x 23 product cannot close in one 13.3 ns cycle at the slow corner, so
+each generator multiplier has an internal pipeline register and the
+recursion spans two cycles with two independent sequences in flight. With
+four generators, generator l serves lane l with two multipliers (even and odd
+bins), stepping by E_(k+4) = E_k x q4. With two, generator g serves lanes 2g
+and 2g+1 in alternate cycles and steps by E_(k+2) = E_k x q2. Each half of a
+multiplier closes in one cycle, so no multicycle path is needed.
+
+The seed unit of each generator computes the next pixel's seeds during the
+current pixel. With four generators these are E_0, q2, q4, E_1, E_2 and E_3:
+six products with a dependency chain three deep. The seed multiplier retires
+six bits of the 23- or 24-bit operand a cycle (a 24 x 6 array, four cycles a
+product), so the six products take 24 of the 32 cycles of a pixel. With two
+generators the seed unit computes E_0, q2 and E_1 for two lanes in 24 of 64
+cycles.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The macro's read data is lost at the next rising edge, so a read stage cannot
+hold a word. The drain pipeline, generators included, advances on one
+registered enable. In a stall every stage holds and port 1 reads the held
+address again. The output is a two-entry skid buffer that pops on the live
+``hist_ready`` and absorbs the cycle by which the registered enable lags, so
+``hist_ready`` feeds only the skid buffer's control. Once ``hist_valid`` is
+high, ``hist_data``, ``hist_row`` and ``hist_last`` stay constant until the
+beat transfers. No beat is lost, repeated or reordered under any pattern of
+``hist_ready``.
+
+Configuration
+-------------
+
+The register file is in the core domain. An APB access is held in the
+``pclk`` domain and passed to the core by a four-phase request and
+acknowledge through two-flop synchronizers. The bridge starts an access on
+``apb_psel`` whenever it is idle and the acknowledge is low, in either APB
+phase. It captures address, data and direction in holding registers, raises
+the request and waits. The core performs the access when its synchronized
+request rises, stores read data and error in a response register and raises
+the acknowledge. The bridge raises ``apb_pready`` in the access phase once the
+synchronized acknowledge is seen, drops the request, and is idle again once
+the acknowledge has fallen. An access takes about six ``pclk`` cycles.
+
+The holding registers and the core's response register have no reset. The
+handshake qualifies them, and a reset of one domain must not change what the
+other domain is sampling.
+
+An unmapped address, a write to a read-only register, or any access while the
+core is in reset ends with ``apb_pslverr``. The bridge learns the core's reset
+from ``rst_n`` through a reset synchronizer on ``pclk`` followed by a
+``bgs_sync2``, so that it only ever reads a synchronized level, even while the
+reset is being asserted. When it sees the core in reset it drops a pending
+request and answers the access with an error.
+
+``RECIP`` and ``SHOTS`` may be written at any time. A drain uses the values
+sampled at its start. ``CTRL.ENABLE`` resets to 0 and takes effect only at row
+boundaries: a row whose first beat has been accepted always finishes and
+drains, and ``ev_ready`` rises, after the clear that follows reset or after a
+drain, only while ``ENABLE`` is 1. Clearing ``ENABLE`` while ``ev_ready`` is
+high has no effect until the next row end.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through its own
+synchronizer (two stages on the clock of its domain). In test mode the
+synchronizers are bypassed.
+
+``rst_n`` resets the core. The row in progress is discarded, ``hist_valid``
+falls without a last beat, ``ev_ready`` falls, and the registers take their
+reset values. After release the core writes zero into all eight macros in 512
+cycles, and ``ev_ready`` stays low until then. Through the synchronized level
+in the ``pclk`` domain, the bridge ends a pending access with an error, and
+answers every access with an error, while the core is in reset.
+
+``presetn`` resets the bridge alone. The core registers keep their values. A
+write that has reached the core is performed exactly once, and one that has
+not is dropped. ``apb_pready`` is low while the bridge is in reset and while
+its synchronizer releases.
+
+The minimum lengths follow from the synchronizers and the handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``rst_n``
+     - 160 ns (4 ``pclk`` periods, 12 ``clk`` periods)
+     - the level reaches the bridge after at most two ``pclk`` edges, the
+       bridge drops its request at the next, and the request must be low
+       before the core leaves reset, so that no access is performed after it
+       was answered with an error: three ``pclk`` periods and a margin of one
+   * - ``presetn``
+     - 80 ns (2 ``pclk`` periods)
+     - the core sees the request fall within three ``clk`` edges (40 ns) and
+       drops its acknowledge, which is low before the bridge leaves reset
+       two ``pclk`` edges after release
+   * - both
+     - both lengths
+     - each domain as above
+
+Clear after reset
+~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` is released, ``bgs_ctrl`` sweeps word addresses 0 to 511 once,
+writing zero through port 0 of all eight macros in the same cycle, and then
+sets ``STATUS.CLEAR_DONE``. Events, row ends and drains wait for it.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is scanned, in eight chains balanced within one flip-flop, stitched by
+placement after global placement. The chain that passes between ``pclk`` and
+``clk`` flip-flops has a lockup latch there. The stages of a synchronizer stay
+consecutive and in order, and no chain ends on a first stage. ``scan_en`` and
+``test_mode`` are held at 0 in functional mode. In shift mode both clock
+ports are driven at 40 ns from one source.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``bgs_clock_gate``,
+with the test enable on ``scan_en``: one for each generator and its seed unit
+(open only during a drain), one for the drain, one for each lane's counters
+and forwarding history, and one for the register file, plus those that
+synthesis infers for enabled register groups.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis: cell area and the eight macros
+(683.1 x 416.5 um each, 2.28 mm2 together) at 45% starting utilization, as
+cells and macros over the core, in a 3:2 rectangle, long east-west. A row of
+four macros with 60 um channels and 14 um end rows needs a core at least
+2,940 um wide; where the outline comes out narrower the channels narrow to
+50 um first. The figures of the built outline are in the flow's floorplan
+report and the run records.
+
+Two rows of four macros divide the core into a narrow north channel, a middle
+band of about 650 um and a south band.
+
+- The histogram banks H0 to H3 form the north row in lane order from west to
+  east, mirrored (MX), so that their read pins face the middle band.
+- The ambient banks A0 to A3 form the south row, unmirrored (R0), so that
+  their read pins face the middle band and their write pins the south band.
+- The middle band holds the event input registers, the lanes, the generators,
+  the drain, the filter and p, and the output registers at the east edge.
+- The south band holds the ambient counters' map write, the control, the
+  bridge, the registers and the APB pins.
+
+Pins: events on the north edge above the channels, ``hist_`` on the east edge
+beside the middle band, APB on the south edge, ``clk`` and ``rst_n`` at the
+southwest corner, scan and ``test_mode`` on the west edge.
+
+Clocking
+--------
+
+The core clock enters at the southwest corner. A built trunk runs north along
+the west margin to the middle band and east along it, with a tap in each
+lane's slice. Trunk stages are two ``clkbuf_16`` in parallel about every
+1.5 mm (about 0.35 ns/mm at the slow corner). The budget to the farthest sink
+(largest x + y), with its clock gate, leaf buffer and the 5% late derate, is
+about 1.5 ns of trunk, 0.5 ns of clock gate and 0.5 ns of leaf, against the
+3.5 ns insertion limit, with skew within 0.7 ns. Trunk nets route on met3 and
+met4 at double spacing. The SRAM clock pins hang on the tree of their slice.
+``pclk`` serves only the south band.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps and met5 straps, and the block's supply
+pins are its met5 straps. The met4 straps of both nets sit between reserved
+tracks at a pitch of 29.44 um (eight times 3.68 um), with offsets on the
+die-origin track grid. The chip's grid meets the met5 straps at the east and
+west ends, which are the power sources for the drop analysis. With 6 mW a
+macro and 25 to 50 mW of logic the block draws 40 to 55 mA; the limit is 2%
+of the supply on each rail.
+
+Manufacturability rules
+-----------------------
+
+Each rule has its own count in one rule-check report on the routed database,
+and each must be zero.
+
+1. Every clock net from the root up to the inputs of the last buffer level
+   has wires only on met3 and met4, with via stacks only at pins, and twice
+   the minimum spacing to other metal on those layers.
+2. Every flip-flop, and every cell with five or more signal pins, has at
+   least one empty site or physical-only cell (fill, tap, decap) between it
+   and any other cell in its row, on each side. Padding is set by master query
+   before every legalization.
+3. Every fourth met4 track (index 0 mod 4 of the met4 grid, pitch 0.92 um,
+   offset 0.46 um from the die origin) is free of the block's metal. The
+   macro's met4 obstruction covers its whole area, so a chip route on a
+   reserved track ends at a macro's edge. The reservation holds everywhere
+   outside the macro footprints and a 2 um pin-access band along each macro's
+   north and south edges. Inside the band, the macro's met4 pins on reserved
+   tracks are reached by met4 stubs that drop to met3; the report lists them
+   by pin.
+4. met5 carries only the power grid. No signal or clock net has a wire, via4
+   or pin on met5.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - ``ev_`` input to register
+     - 13.333 - 5.3 - 0.4 = 7.6 ns less setup, for the input buffer and about
+       800 um of buffered wire through a channel
+   * - register to ``hist_`` output
+     - 13.333 - 6.0 - 0.4 = 6.9 ns less clock-to-output, so the output
+       registers sit at the east edge
+   * - SRAM read to read register
+     - half a cycle, 6.67 ns, less the macro's typical output delay with 10%
+       derate and 0.4 ns uncertainty
+   * - increment with forwarding
+     - one cycle for a 9-bit compare, a four-way select, a 16-bit saturating
+       increment and the scan multiplexer
+   * - generator multiply
+     - one cycle for each pipeline half of the 24 x 23 product, less 0.18 ns
+       for the scan flip-flop
+   * - APB
+     - 40 ns, 20 ns each way
+
+The SRAM has only a typical Liberty view, so every figure that rests on it is
+an estimate. Its 0.04 ns slew limit on address and mask pins is met by no cell
+and is listed as a macro pin exception.
