@@ -142,7 +142,7 @@ Ambient counters and map
 Each lane keeps 16 saturating 16-bit counters in flip-flops. An out-of-gate
 event accepted at edge t increments the counter of its pixel at edge t+1. The
 counters hold their values during the drain and are cleared at the edge at
-which ``ev_ready`` rises after the drain.
+which port 0 captures the drain's last clear.
 
 The ambient map holds a 16-bit count for each of the 4,096 pixels of a frame.
 Row r lives in ambient bank ``r mod 4`` at words ``(r div 4) * 32 + c / 2``,
@@ -218,8 +218,8 @@ which is at most 65535, and the output bin is max(h_k - Er_k, 0). The two
 settings of ``NUM_GENERATORS`` round differently, so the testbench reads the
 generator count from the ``ID`` register. The reference model sweeps N, p and
 k and checks that Er_k lies within one count of the exact N x p x (1-p)^k for
-p = p_raw / 2^23. The worst distance seen so far is 0.56 counts with four
-generators and 0.63 with two (``make model``).
+p = p_raw / 2^23. The worst distance in that sweep is 0.57 counts with four
+generators and 0.62 with two (``make model``).
 
 Row end and drain
 -----------------
@@ -246,7 +246,8 @@ the row end is accepted, and the 512 beats leave in consecutive cycles with
 four generators (1,024 cycles, one beat every second cycle, with two).
 
 When port 0 has captured the last clear, ``ev_ready`` rises in the next cycle
-if ``CTRL.ENABLE`` is 1, and the ambient counters are cleared at that edge.
+if ``CTRL.ENABLE`` is 1, and the ambient counters are cleared at that edge
+whatever ``ENABLE`` is.
 Beats still held in the output buffer leave as ``hist_ready`` allows and the
 next row's accumulation proceeds meanwhile. A following drain waits until the
 output buffer has room, so beats of two rows never interleave.

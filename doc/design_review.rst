@@ -1,0 +1,199 @@
+Gelnhausen-BGS design review
+============================
+
+The plan was reviewed against the requirements before design work started, by
+reviewers who had no part in it. They worked concrete cases through it (area
+and pins against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards) and reported only
+faults that they could show with a failing case. The plan was fixed before
+the RTL was written. DR-1 to DR-12 are the findings of the first review, and
+R2-1 to R2-4 those of a second review of the plan. Any later change to the
+architecture gets the same review and adds its rows here.
+
+The last column names the testbench run or flow check that you can rerun to
+see the case covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 30 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - ``hist_ready`` falls for one cycle. The registered stall reaches the
+       read stage a cycle late, the word read just before arrives while both
+       skid entries are full, and ``dout1`` is gone at the next edge. One
+       word that was already cleared is lost, and a skid buffer popped on the
+       registered ready repeats a beat.
+     - The drain pipeline advances on one registered enable, and in a stall
+       port 1 reads the held address again. A word is cleared only after its
+       data has been registered in a cycle in which the pipeline advanced.
+       The skid buffer pops on the live ``hist_ready``.
+     - ``+test=backpressure``: ``hist_ready`` low for one cycle at each of the
+       512 beat positions, then random patterns, every beat checked against
+       the model
+   * - DR-2
+     - serious
+     - The last event of a row is pixel 9, bin 40, count 4. The drain clears
+       the word, but the write register still holds it without a valid bit,
+       so the next row's first event on that bin forwards 4 and writes 5.
+     - Every forwarding entry carries a valid bit, and port 0 writes only a
+       valid entry. After a row end only bubbles enter, so every entry has
+       been written or is invalid before the drain starts (see R2-2).
+     - ``+test=forwarding``: the same pixel and bin as the last event of one
+       row and the first of the next, in the first cycle with ``ev_ready``
+       high
+   * - DR-3
+     - serious
+     - Pixel 5, bin 20 at t and pixel 5, bin 21 at t+3 share word 170. Port 0
+       writes the word at the edge at which port 1 reads it, so the second
+       increment uses undefined data. A tag on the bin misses this, and the
+       kit's model returns the old half, so a testbench on it passes.
+     - Forwarding compares the 9-bit word address and keeps the whole word
+       in the write and history registers. The increment takes the half that
+       ``bin[0]`` selects.
+     - ``+test=forwarding``: distances 1 to 4 on one bin and on both halves
+       of one word, with a testbench assertion that no increment uses a read
+       that met a same-edge write to its word without a forwarding match
+   * - DR-4
+     - serious
+     - Four generators need six 24 x 23 seed products a pixel within 32
+       cycles. A bit-serial multiplier takes 23 cycles a product, so a drain
+       would last about 2,200 cycles and the first beat would leave more than
+       140 cycles after the row end.
+     - The seed multiplier retires six bits a cycle (four cycles a product),
+       p runs two pixels ahead, and the size table counts the seed units.
+     - ``+test=workload``: drain cycles and latency from row end to first
+       beat, and the cell count per generator from the first synthesis
+   * - DR-5
+     - serious
+     - The 75 used met4 pins of a macro, taken modulo 3.68 um, leave no free
+       position, so at no x offset are they all off the reserved tracks.
+     - The reservation holds outside the macro footprints and a 2 um
+       pin-access band at each macro's north and south edges, where a chip
+       route ends at the macro anyway. Stubs drop to met3 inside the band and
+       are listed by pin. The integration notes state where the reservation
+       holds.
+     - rule-check script on the routed database: rule 3 at zero with the
+       band stubs listed, and seen to fail once on a database with a wire on
+       a reserved track
+   * - DR-6
+     - serious
+     - ``presetn`` falls 1 ns before the core edge that writes ``RECIP`` from
+       the held request. A reset on the held address and data gives the
+       register mixed bits. A core reset likewise clears the read data while
+       the bridge samples it, and the read returns zeros without an error.
+     - The held request and the core's response register have no reset, and
+       the bridge reads the core's reset only as a synchronized level.
+     - ``+test=resets``: each reset asserted at every core cycle of a write
+       and of a read handshake. A write happens once or not at all with the
+       right value, and no read returns wrong data without ``apb_pslverr``.
+   * - DR-7
+     - serious
+     - The core clock travels at least 4.7 mm from the southwest corner to
+       the northeast sinks. A single ``clkbuf_16`` trunk in 1 mm stages costs
+       about 0.6 ns/mm at ss, so with clock gate, leaf and derate the far
+       sinks reach 3.5 to 4.2 ns, and lane 3 needs 1.8 ns below its tap where
+       1.0 ns was planned.
+     - The logic sits in a middle band that carries the clock spine, so the
+       far sinks are about 4.2 mm away, with the ``hist_`` pins beside it on
+       the east edge. The trunk is hand-built from pairs of ``clkbuf_16``
+       about every 1.5 mm. The budget is taken to the farthest sink with its
+       clock gate, leaf and derate.
+     - clock script on the routed database: insertion and skew at every
+       corner, with the farthest sink named, and the run record of the clock
+       tree stage
+   * - DR-8
+     - minor
+     - After ``presetn`` is released, the master's setup phase is sampled
+       before the bridge's synchronizer releases. The bridge sees only the
+       access phase, and ``apb_pready`` never rises.
+     - The bridge starts an access on ``apb_psel`` whenever it is idle, in
+       either phase.
+     - ``+test=resets``: a setup phase in the first ``pclk`` cycle after
+       ``presetn`` rises
+   * - DR-9
+     - minor
+     - Stitching by location can end a chain on the first stage of a reset
+       synchronizer at the southwest corner, which fails the crossings check.
+     - A synchronizer's stages stay consecutive and in order, and no chain
+       ends on a first stage.
+     - scan check in CI on the placed database, and the scan shift
+       simulation through every chain
+   * - DR-10
+     - minor
+     - With ``NUM_GENERATORS`` = 2 the outline at 45% is about 2,927 um wide,
+       less than the 2,940 um that four macros with 60 um channels and 14 um
+       end rows need.
+     - The specification states the width floor, and the channels narrow to
+       50 um first.
+     - floorplan check in CI (``scripts/check_floorplan.py``): the macro row
+       fits and the end rows are at least 14 um
+   * - DR-11
+     - minor
+     - The grid generator puts VSS half a pitch from VDD. At an odd multiple
+       of 3.68 um (25.76 um) every VSS strap lands on a reserved track when
+       VDD is clear. Strap offsets count from the core origin, tracks from
+       the die origin.
+     - The strap pitch is an even multiple of 3.68 um (29.44 um), and the
+       offsets are aligned to the track grid of the die origin.
+     - rule-check script, rule 3, on the floorplan database and on the
+       routed one
+   * - DR-12
+     - minor
+     - With two generator sequences in flight the multiplier takes a new
+       operand every cycle, so a two-cycle multicycle exception on it would
+       be false.
+     - The multiplier has an internal pipeline register and each half closes
+       in one cycle, so no exception is needed.
+     - placed and signoff timing at ss, with no exception on the generator
+   * - R2-1
+     - serious
+     - The output of the reset synchronizer of ``rst_n`` on ``pclk`` falls
+       with ``rst_n``, at any time against ``pclk``. If the bridge reads it
+       directly, the state flop of a waiting write can return to idle while
+       the ``apb_pready`` or ``apb_pslverr`` flop misses the reset or goes
+       metastable. The access then ends without a response, or completes
+       without an error. Zero-delay simulation shows all flops agreeing.
+     - Fixed. The bridge reads the core's reset only through a ``bgs_sync2``
+       on ``pclk``, and the minimum length of ``rst_n`` covers the added
+       delay.
+     - ``+test=resets``: ``rst_n`` asserted in every ``pclk`` cycle of a
+       waiting access, each access ending with ``apb_pslverr`` or with the
+       right result, and the clock-domain crossing check of sign-off
+   * - R2-2
+     - serious
+     - A bin holds 10. An event for it is accepted at t-3 and a row end at
+       t, and its result 11 enters the write register at edge t. With all
+       valid bits cleared at the row end, port 0 drops the write at t+1 and
+       the drain reads 10. Tests with idle cycles before the row end pass.
+     - Fixed in the specification before the RTL was written. The valid bits
+       are not cleared at a row end. The bubbles that follow it flush the
+       history, and the drain starts reading at t+5.
+     - ``+test=forwarding``: a row end in the same beat as events, and the
+       row ends of ``+test=workload``
+   * - R2-3
+     - serious
+     - The readout ends row 5 with ``ev_valid`` = 0000, ``ev_row_end`` = 1 and
+       ``ev_ready`` high. Under a rule that a beat transfers only when valid
+       and ready are both high, the row end is ignored. Row 5 is never sent,
+       and row 6's events are added to its histograms.
+     - Fixed. A row end is accepted whenever ``ev_row_end`` and ``ev_ready``
+       are high, whatever ``ev_valid`` is.
+     - ``+test=control``: row-end beats without events, and rows without
+       any event
+   * - R2-4
+     - minor
+     - The host clears ``ENABLE`` during row 5. The plan allowed
+       ``ev_ready`` to fall at once, or beats to be accepted and dropped,
+       which loses the row end of row 5 and adds row 6 to its histograms.
+       The reset value was not given.
+     - Fixed. ``ENABLE`` resets to 0 and acts only at row boundaries. A row
+       that has started always drains, and ``ev_ready`` rises after the
+       clear or a drain only while ``ENABLE`` is 1.
+     - ``+test=control``: ``ENABLE`` cleared and set during a row, during a
+       drain and during the clear after reset

@@ -1,0 +1,194 @@
+Gelnhausen-BGS integration notes
+================================
+
+``bgs`` is one flat hard block in sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, placed once on the chip between
+the TDC array readout and the peak detector. Its outline is a 3:2 rectangle,
+long east-west, and its size is in the abstract LEF. Two rows of four macros
+divide it into a north channel, a middle band with most of the logic and the
+clock spine, and a south band with the control and the APB logic. The ports
+and registers are specified in the Gelnhausen-BGS interface.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below under ``build/handoff/`` from the
+routed database. The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and
+``ff_n40C_1v95``, and the modes are ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``bgs.gds``
+     - full layout, with the SRAM macros merged in
+   * - abstract LEF
+     - ``bgs.lef``
+     - outline, pins, supply straps and obstructions, with the reserved met4
+       tracks left open where the reservation holds
+   * - Liberty
+     - ``bgs_<corner>.lib``
+     - timing model of the ports, one file a corner
+   * - netlist
+     - ``bgs.v``
+     - routed gate-level Verilog with the scan chains stitched and the macros
+       as instances
+   * - SPEF
+     - ``bgs_<corner>.spef``
+     - extracted parasitics, one file a corner
+   * - SDC
+     - ``bgs_func.sdc``, ``bgs_shift.sdc``
+     - the block's constraints, one file a mode
+   * - rule-check report
+     - ``bgs_rules.rpt``
+     - the count of each manufacturability rule on the routed database, and
+       the met4 stubs in the macro pin-access bands, by pin
+
+The SRAM has only a typical Liberty view, so every arc of the Liberty views
+and every figure that passes through a macro is an estimate at the slow and
+fast corners. The macro's own views come from ``sky130_sram_macros`` in the
+PDK.
+
+Pins
+----
+
+The pin positions are in the abstract LEF. Every signal pin is below met5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Pins
+   * - north
+     - ``ev_valid``, ``ev_pixel``, ``ev_bin``, ``ev_gate``, ``ev_row_end``,
+       ``ev_row``, ``ev_ready``, above the channels between the histogram
+       banks
+   * - east
+     - ``hist_valid``, ``hist_ready``, ``hist_data``, ``hist_row``,
+       ``hist_last``, beside the middle band
+   * - south
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``
+   * - southwest corner
+     - ``clk``, ``rst_n``
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run
+east-west across the block. Connect the chip's grid to every strap at its east
+and west ends. The block's drop analysis uses those ends as the sources,
+so its result holds for that connection. Inside the block, met5
+carries only the power grid. The block's met4 straps sit between the reserved
+tracks.
+
+The specification's limit on static IR drop is 2% of the supply on each rail,
+with 6 mW for each macro, and the block meets it from the strap ends to every
+cell. In the chip the drop of the chip's grid up to the strap ends adds to the
+block's own, so your budget for the supply at the block's edges must leave
+the block its 2% on each rail. The block's current is estimated in the
+specification, section Power grid.
+
+Reserved met4 tracks
+--------------------
+
+Every fourth met4 track is reserved for the chip's own routes. These are the
+tracks of index 0 mod 4 on the met4 grid (pitch 0.92 um, offset 0.46 um from
+the block's origin), at x = 0.46 + 3.68n um. Place the block with its origin
+on a multiple of 0.92 um, so that its met4 grid falls on the chip's.
+
+The reservation holds everywhere in the outline outside the macro
+footprints and a 2 um pin-access band along the north and south edges of each
+macro. A macro obstructs met4 over its whole footprint, so a chip route on a
+reserved track ends at the macro's edge in any case. Inside a band the block
+reaches some macro pins with met4 stubs on reserved tracks, which drop to met3
+there. The rule-check report lists these stubs by pin. Only a reserved track
+that misses every macro crosses the block from the north edge to the south
+edge.
+
+Timing
+------
+
+The block is constrained with the port budgets below. The external delays
+are counted from the mean arrival of the clock at the block's registers, not
+from the clock pin. Every port is assumed to be driven by a
+``sky130_fd_sc_hd__buf_2`` and to drive 20 fF. The minimum external delay of
+every port is 0. The derivation of the internal paths is in the
+specification, section Timing budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``ev_`` (``ev_ready`` is the output)
+     - ``clk``
+     - 5.3 ns
+     - 5.3 ns
+   * - ``hist_`` (``hist_ready`` is the input)
+     - ``clk``
+     - 6.0 ns
+     - 6.0 ns
+   * - ``apb_``
+     - ``pclk``
+     - 20 ns
+     - 20 ns
+
+The ``clk`` tree presents an insertion delay of at most 3.5 ns from the
+``clk`` pin to every register and macro clock pin, with skew of at most
+0.7 ns, at every corner. The measured figures are in the clock report of the
+routed database and in the Liberty views. Your chip clock tree must balance
+this insertion delay against the registers of the readout and the peak
+detector, so that the budgets above hold at the block's registers. The block
+is timed with an uncertainty of 0.4 ns for setup and 50 ps for hold, and hold
+is also checked at the fast corner.
+
+Reset, clocking and test
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 22 40
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 13.333 ns
+     - 40 ns, asynchronous to ``clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns, from the same source as ``clk``
+
+In functional mode the two clocks need no phase relation. ``rst_n`` and
+``presetn`` are active low and can be asserted at any time, alone or
+together. Each is released through the block's own synchronizer, so you can
+drive them from any domain. Each must stay low for at least the minimum
+length given in the Gelnhausen-BGS interface, section Resets. After
+``rst_n`` the block accepts no events until the host has written 1 to
+``CTRL.ENABLE``, which resets to 0.
+
+In shift mode the tester drives both clock ports at 40 ns from one source,
+and the two trees are timed together. The block has eight scan chains, from
+``scan_in[i]`` to ``scan_out[i]``, balanced within one flip-flop. The chain
+lengths are in the flow's scan report. The chain that passes between ``pclk``
+and ``clk`` flip-flops has a lockup latch there. ``scan_en`` holds every clock
+gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
+``rst_n`` and ``presetn`` high while shifting to avoid resetting the chains.
