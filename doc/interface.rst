@@ -563,6 +563,11 @@ their acceptance on the same lane.
        the bridge is in reset. An access still presented after the release
        is taken as a new one.
    * - an APB access whose setup phase is in the first ``pclk`` cycle after
+       ``rst_n`` and ``presetn`` rise together
+     - either performed as usual or ended with ``apb_pslverr``, the outcome
+       is free, because the bridge's own release and its view of the core's
+       release pass synchronizers of the same depth
+   * - an APB access whose setup phase is in the first ``pclk`` cycle after
        ``presetn`` rises
      - performed as usual, with ``apb_pready`` once the bridge is out of
        reset

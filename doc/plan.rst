@@ -284,6 +284,111 @@ high, ``hist_data``, ``hist_row`` and ``hist_last`` stay constant until the
 beat transfers. No beat is lost, repeated or reordered under any pattern of
 ``hist_ready``.
 
+Drain pipeline
+~~~~~~~~~~~~~~
+
+The drain has two parts that meet at the generators' p buffers. The p
+engine (``bgs_box_filter`` and ``bgs_prob``) computes one p at a time and
+runs free of back-pressure. The beat pipeline (``bgs_drain`` and the
+generators) reads the lane banks and moves only on the registered enable
+``advance``. Edge t is the edge at which the row end is accepted, and edge
+t+5 is the first edge that sees ``drain_start``. At that edge ``SHOTS``,
+``RECIP`` and the row are sampled, the first p starts and port 1 of every
+lane bank is given word 0.
+
+The p values of a row are computed pixel by pixel, in lane order 0, 1, 2, 3
+with four generators and 0, 2, 1, 3 with two, so that each generator gets
+its first lane before its second. A p starts only when its generator's
+buffer is free and no p in flight is bound for it, so every finished p is
+taken at once. Starts are at least four cycles apart, and each p takes
+these cycles after its start at cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - the two neighbour-row banks read the outer word, the word of the one
+       neighbour column that word c/2 does not hold
+   * - 1
+     - the same banks read word c/2, and the outer word's counter pair is
+       selected
+   * - 2
+     - the read registers hold the outer word, the sum takes the outer
+       column of the three rows, and the counter pair is written to the map
+   * - 3, 4
+     - the sum adds the low and then the high column of word c/2, which is
+       written to the map in cycle 3
+   * - 5
+     - the sum S is complete and the multiplier takes S[4:0] x ``RECIP``
+   * - 6 to 8
+     - the multiplier adds five bits of S a cycle into a carried sum and
+       shifts the retired bits out
+   * - 9
+     - ``p_valid`` is high and the generator takes p and q at the next edge
+
+Rows r-1 and r+1 are read in the same cycle from banks (r-1) mod 4 and
+(r+1) mod 4, which are two apart, so one lies in the west pair of banks and
+the other in the east pair, and each pair has one read register. Row r and
+every clamped row come from the counters. Each counter pair passes through
+a register on its way to the filter and is written into bank r mod 4 from
+there. Every word of the row is the centre word of two pixels, so each is
+written at least twice, with the same counts. The filter never reads
+bank r mod 4.
+
+The beat pipeline has three stages. The read stage is the word that port 1
+captured at the last edge. At an advancing edge the lanes' read registers
+take that word and the generators step, and ``pair_first`` is high at the
+first pair of a pixel so that the generators load their seeds. In the next
+cycle the subtract stage forms max(h - Er, 0) for both bins of each lane,
+and at the next advancing edge the beat enters the output buffer. Port 0
+clears the word in the cycle after that edge. ``drain_done`` is high with
+the clear of word 511, so no read register still holds a beat when the next
+row's events reach it. With two generators a beat takes two steps. The read
+registers load at the even step, the first lane of each generator is held
+in a register, and the beat enters the buffer at the odd step.
+
+``advance`` for the next cycle is 1 when the output buffer holds at most one
+beat after this edge and, if the read stage will hold the first pair of a
+pixel, every generator shows ``seeds_ready``. The first beat therefore waits
+for the seeds of pixel 0, and the first pair of a later pixel waits for its
+seeds if a seed unit is late. In a stall every stage holds. The lanes' read
+registers load only at an advancing edge, so port 1 is given the word that
+they will take at the next one: the word captured at the last edge again in
+a stall, and the following word when advancing. Port 1 reads only words
+ahead of the buffered beats and port 0 clears only words whose beats are
+buffered, so the two ports never meet on one word at the same edge. A
+following drain can start while beats of the previous row wait in the
+buffer. Its beats enter the buffer behind them.
+
+The figures below were measured in a simulation of the whole block with
+``hist_ready`` high. They include the generators' seed time (25 cycles from
+a p to its seeds with four generators).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Four generators
+     - Two generators
+   * - ``hist_valid`` of beat 0 high from edge
+     - t+55
+     - t+48
+   * - beats 0 to 511 presented
+     - 512 consecutive cycles
+     - every second cycle, 1,023 cycles
+   * - ``drain_done`` high in the cycle after edge
+     - t+566
+     - t+1070
+   * - ``ev_ready`` high from edge
+     - t+567
+     - t+1071
+
+With four generators a single cycle of ``hist_ready`` low delays every later
+beat of the row by one cycle. With two generators the output buffer absorbs
+it, except at beat 511.
+
 Configuration
 -------------
 

@@ -315,7 +315,7 @@ module bgs #(
     .shots      (shots)
   );
 
-  // Scan chains are stitched by the flow
+  // Tie off the scan outputs until the flow stitches the chains
   assign scan_out = 8'd0;
 
 endmodule

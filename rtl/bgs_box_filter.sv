@@ -29,11 +29,13 @@ module bgs_box_filter (
   logic [31:0]       count_word_q;
   logic [31:0]       above_word;
   logic [31:0]       below_word;
-  logic              high_half;
+  logic              high_half_q;
+  logic              first_row_q;
+  logic              last_row_q;
   logic [15:0]       above_half;
   logic [15:0]       count_half;
   logic [15:0]       below_half;
-  logic [17:0]       column_sum;
+  logic [19:0]       sum_base;
   logic [19:0]       sum_q;
 
   // Split the window into the word of column c and one outer column
@@ -57,12 +59,18 @@ module bgs_box_filter (
       add_low_q <= 1'b0;
       add_high_q <= 1'b0;
       sum_valid_q <= 1'b0;
+      high_half_q <= 1'b0;
+      first_row_q <= 1'b0;
+      last_row_q <= 1'b0;
     end else begin
       fetch_centre_q <= fetch_start;
       add_outer_q <= fetch_centre_q;
       add_low_q <= add_outer_q;
       add_high_q <= add_low_q;
       sum_valid_q <= add_high_q;
+      high_half_q <= fetch_centre_q ? outer_column[0] : add_low_q;
+      first_row_q <= row == 6'd0;
+      last_row_q <= row == 6'd63;
     end
   end
 
@@ -87,22 +95,20 @@ module bgs_box_filter (
   assign map_wr_data = count_word_q;
 
   // Take row r from the counters wherever a neighbour row is clamped
-  assign above_word = (row == 6'd0) ? count_word_q : above_data;
-  assign below_word = (row == 6'd63) ? count_word_q : below_data;
+  assign above_word = first_row_q ? count_word_q : above_data;
+  assign below_word = last_row_q ? count_word_q : below_data;
 
   // Add one column of three rows a cycle
-  // The outer column comes first, then both columns of the centre word.
-  assign high_half = add_outer_q ? outer_column[0] : add_high_q;
-  assign above_half = high_half ? above_word[31:16] : above_word[15:0];
-  assign count_half = high_half ? count_word_q[31:16] : count_word_q[15:0];
-  assign below_half = high_half ? below_word[31:16] : below_word[15:0];
-  assign column_sum = 18'(above_half) + 18'(count_half) + 18'(below_half);
+  // The outer column comes first, then both columns of the centre word. The half is chosen a cycle early to keep the column arithmetic out of the adders' cycle.
+  assign above_half = high_half_q ? above_word[31:16] : above_word[15:0];
+  assign count_half = high_half_q ? count_word_q[31:16] : count_word_q[15:0];
+  assign below_half = high_half_q ? below_word[31:16] : below_word[15:0];
+  assign sum_base = add_outer_q ? 20'd0 : sum_q;
 
+  // Add the three rows and the sum in one carry-save tree
   always_ff @(posedge clk) begin
-    if (add_outer_q) begin
-      sum_q <= 20'(column_sum);
-    end else if (add_low_q || add_high_q) begin
-      sum_q <= sum_q + 20'(column_sum);
+    if (add_outer_q || add_low_q || add_high_q) begin
+      sum_q <= sum_base + 20'(above_half) + 20'(count_half) + 20'(below_half);
     end
   end
 

@@ -30,7 +30,7 @@ module bgs_drain #(
   output logic                         hist_last
 );
 
-  // A step is one pair of every generator, and a beat takes one step a lane per generator.
+  // A beat takes one step of the generators for each lane that a generator serves.
   localparam int STEPS_PER_BEAT = 4 / NUM_GENERATORS;
   localparam int STEP_BITS = (NUM_GENERATORS == 4) ? 9 : 10;
   localparam int PAIR_TOP = STEP_BITS - 5;
@@ -40,8 +40,8 @@ module bgs_drain #(
   logic [STEP_BITS:0]    step_q;
   logic [9:0]            issued_q;
   logic                  advance_q;
-  logic                  sub_valid_q;
-  logic [STEP_BITS-1:0]  sub_step_q;
+  logic                  subtract_valid_q;
+  logic [STEP_BITS-1:0]  subtract_step_q;
   logic                  head_valid_q;
   logic                  second_valid_q;
   logic                  clear_q;
@@ -52,9 +52,9 @@ module bgs_drain #(
   logic                  step_first_lane;
   logic                  move;
   logic [9:0]            read_addr;
-  logic [8:0]            sub_beat;
-  logic                  sub_last_lane;
-  logic                  sub_last_beat;
+  logic [8:0]            subtract_beat;
+  logic                  subtract_last_lane;
+  logic                  subtract_last_beat;
   logic                  push;
   logic                  pop;
   logic                  head_free;
@@ -78,14 +78,14 @@ module bgs_drain #(
   logic [5:0]            second_row_q;
   logic                  second_last_q;
 
-  // Read stage: the step whose word port 1 holds
+  // Track the step whose word port 1 holds
   assign step_valid = busy_q & primed_q & ~step_q[STEP_BITS];
   assign step_first_lane = (STEPS_PER_BEAT == 1) | ~step_q[0];
   assign move = advance_q & step_valid;
   assign pair_first = step_valid & (step_q[PAIR_TOP:0] == '0);
 
   // Address port 1
-  // The read register loads only at an advancing edge, so port 1 is given the word that the register takes at the next one: the held word again in a stall, the following word when advancing.
+  // The read registers load only at an advancing edge, so port 1 is given the word that they take at the next one, which is the held word again in a stall and the following word when advancing.
   assign rd_load = move & step_first_lane;
   assign read_addr = issued_q + 10'(rd_load);
   assign bank_rd_en = busy_q & ~read_addr[9];
@@ -93,19 +93,19 @@ module bgs_drain #(
   assign drain_mode = busy_q;
   assign active = busy_q | drain_start;
 
-  // Subtract stage: the step in the read registers and the generators
-  assign sub_beat = 9'(sub_step_q >> (STEPS_PER_BEAT - 1));
-  assign sub_last_lane = (STEPS_PER_BEAT == 1) | sub_step_q[0];
-  assign sub_last_beat = sub_beat == 9'd511;
-  assign push = advance_q & sub_valid_q & sub_last_lane;
+  // Track the step in the read registers and the generators
+  assign subtract_beat = 9'(subtract_step_q >> (STEPS_PER_BEAT - 1));
+  assign subtract_last_lane = (STEPS_PER_BEAT == 1) | subtract_step_q[0];
+  assign subtract_last_beat = subtract_beat == 9'd511;
+  assign push = advance_q & subtract_valid_q & subtract_last_lane;
 
-  // Output buffer occupancy
+  // Count the buffered beats
   assign pop = head_valid_q & hist_ready;
   assign head_free = ~head_valid_q | pop;
   assign head_valid_d = head_free ? (second_valid_q | push) : 1'b1;
   assign second_valid_d = head_free ? (second_valid_q & push) : (second_valid_q | push);
 
-  // Sequencer state after this edge
+  // Compute the sequencer state after this edge
   always_comb begin
     busy_d = busy_q;
     primed_d = busy_q;
@@ -118,14 +118,14 @@ module bgs_drain #(
       if (move) begin
         step_d = step_q + 1'b1;
       end
-      if (push && sub_last_beat) begin
+      if (push && subtract_last_beat) begin
         busy_d = 1'b0;
       end
     end
   end
 
-  // Enable of the next cycle
-  // It holds everything while the buffer may fill, and at a pixel start until every generator has its seeds; seeds once ready stay ready until that start.
+  // Register the enable of the next cycle
+  // It holds everything while the buffer may fill, and at a pixel start until every generator has its seeds. Seeds seen now are still ready then, because only that start consumes them.
   assign pixel_start_d = busy_d & primed_d & ~step_d[STEP_BITS] & (step_d[PAIR_TOP:0] == '0);
   assign advance_d = ~(head_valid_d & second_valid_d) & (~pixel_start_d | (&seeds_ready));
 
@@ -136,8 +136,8 @@ module bgs_drain #(
       step_q <= '0;
       issued_q <= 10'd0;
       advance_q <= 1'b0;
-      sub_valid_q <= 1'b0;
-      sub_step_q <= '0;
+      subtract_valid_q <= 1'b0;
+      subtract_step_q <= '0;
       head_valid_q <= 1'b0;
       second_valid_q <= 1'b0;
     end else begin
@@ -147,8 +147,8 @@ module bgs_drain #(
       issued_q <= drain_start ? 10'd0 : read_addr;
       advance_q <= advance_d;
       if (advance_q) begin
-        sub_valid_q <= step_valid;
-        sub_step_q <= step_q[STEP_BITS-1:0];
+        subtract_valid_q <= step_valid;
+        subtract_step_q <= step_q[STEP_BITS-1:0];
       end
       head_valid_q <= head_valid_d;
       second_valid_q <= second_valid_d;
@@ -166,8 +166,8 @@ module bgs_drain #(
       clear_last_q <= 1'b0;
     end else begin
       clear_q <= push;
-      clear_addr_q <= sub_beat;
-      clear_last_q <= push & sub_last_beat;
+      clear_addr_q <= subtract_beat;
+      clear_last_q <= push & subtract_last_beat;
     end
   end
 
@@ -218,7 +218,7 @@ module bgs_drain #(
       // A generator gives its first lane in the even step and its second lane in the odd step.
       always_comb begin
         for (int gen = 0; gen < 2; gen++) begin
-          result[gen] = subtract_pair(sub_step_q[0] ? rd_data[64*gen+32 +: 32] : rd_data[64*gen +: 32],
+          result[gen] = subtract_pair(subtract_step_q[0] ? rd_data[64*gen+32 +: 32] : rd_data[64*gen +: 32],
                                       bin_even[16*gen +: 16], bin_odd[16*gen +: 16]);
           beat_lanes[2*gen] = hold_q[gen];
           beat_lanes[2*gen+1] = result[gen];
@@ -227,14 +227,14 @@ module bgs_drain #(
 
       // Hold the first lanes until the second lanes arrive
       always_ff @(posedge gated_clk) begin
-        if (advance_q && sub_valid_q && !sub_step_q[0]) begin
+        if (advance_q && subtract_valid_q && !subtract_step_q[0]) begin
           hold_q <= result;
         end
       end
     end
   endgenerate
 
-  // Output buffer of two beats
+  // Buffer two beats at the output
   // The head drives the ports and pops on the live hist_ready. The second entry takes the beat that the registered enable lets through after the head stalls.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,7 +245,7 @@ module bgs_drain #(
       head_last_q <= second_last_q;
     end else if (head_free && push) begin
       head_row_q <= row_q;
-      head_last_q <= sub_last_beat;
+      head_last_q <= subtract_last_beat;
     end
   end
 
@@ -258,7 +258,7 @@ module bgs_drain #(
     if (push && !(head_free && !second_valid_q)) begin
       second_data_q <= beat_lanes;
       second_row_q <= row_q;
-      second_last_q <= sub_last_beat;
+      second_last_q <= subtract_last_beat;
     end
   end
 
@@ -269,8 +269,10 @@ module bgs_drain #(
 
   // Check the buffer and the seeds
   always @(posedge clk) begin
-    assert (!(push && !head_free && second_valid_q));
-    if (advance_q && pair_first) begin
+    if (rst_n) begin
+      assert (!(push && !head_free && second_valid_q));
+    end
+    if (rst_n && advance_q && pair_first) begin
       assert (&seeds_ready);
     end
   end

@@ -143,7 +143,7 @@ module bgs_generator #(
 
   // Check the seeds at every pixel start
   always @(posedge clk) begin
-    if (active && advance && pair_first) begin
+    if (rst_n && active && advance && pair_first) begin
       assert (seeds_ready);
     end
   end

@@ -218,7 +218,9 @@ module bgs_lane #(
 
   // Check that no clear meets an update in flight, because the clear wins port 0 and the event would be lost.
   always @(posedge clk) begin
-    assert (!(bank_clr_en && (bin_event || read_valid_q || inc_valid_q || write_valid_q)));
+    if (rst_n) begin
+      assert (!(bank_clr_en && (bin_event || read_valid_q || inc_valid_q || write_valid_q)));
+    end
   end
 
 endmodule

@@ -16,18 +16,18 @@ module bgs_prob #(
   output logic [22:0]               q_raw
 );
 
-  localparam int GEN_BITS = (NUM_GENERATORS == 4) ? 2 : 1;
+  localparam int GENERATOR_BITS = (NUM_GENERATORS == 4) ? 2 : 1;
 
   logic [6:0]                next_index_q;
   logic [5:0]                index;
-  logic [GEN_BITS-1:0]       target;
+  logic [GENERATOR_BITS-1:0]       target;
   logic [1:0]                lane;
   logic                      start;
   logic [1:0]                gap_q;
   logic                      fetch_start_q;
   logic [5:0]                fetch_column_q;
   logic [NUM_GENERATORS-1:0] reserved_q;
-  logic [GEN_BITS-1:0]       product_target_q;
+  logic [GENERATOR_BITS-1:0]       product_target_q;
   logic                      busy_q;
   logic [1:0]                digit_q;
   logic                      step;
@@ -41,7 +41,7 @@ module bgs_prob #(
   logic                      saturate;
 
   // Order the p values
-  // Pixel by pixel, each generator's first lane before its second, so that with two generators lanes 0, 2, 1, 3 follow each other.
+  // The pixels go in order and, within a pixel, the first lane of every generator comes before the second, so that two generators get lanes 0, 2, 1, 3.
   assign index = drain_start ? 6'd0 : next_index_q[5:0];
 
   generate
@@ -54,7 +54,7 @@ module bgs_prob #(
     end
   endgenerate
 
-  // Start a pixel only when its generator has room for the result
+  // Start a p only when its generator has room for it
   // A free buffer stays free until this unit fills it, so the p that a start reserves is always taken when it is ready.
   assign start = (drain_start | ~next_index_q[6]) & (gap_q == 2'd0) & p_ready[target] & ~reserved_q[target];
 
@@ -75,9 +75,9 @@ module bgs_prob #(
       gap_q <= start ? 2'd3 : gap_q - 2'(gap_q != 2'd0);
       fetch_start_q <= start;
       for (int gen = 0; gen < NUM_GENERATORS; gen++) begin
-        if (start && target == GEN_BITS'(gen)) begin
+        if (start && target == GENERATOR_BITS'(gen)) begin
           reserved_q[gen] <= 1'b1;
-        end else if (complete && product_target_q == GEN_BITS'(gen)) begin
+        end else if (complete && product_target_q == GENERATOR_BITS'(gen)) begin
           reserved_q[gen] <= 1'b0;
         end
       end
@@ -95,7 +95,7 @@ module bgs_prob #(
   end
 
   // Multiply the sum by the reciprocal, five bits a cycle
-  // The sum arrives every fourth cycle at most, and the product takes four, so one product follows the other without a gap.
+  // A sum arrives at most once in four cycles and a product takes four, so each product can follow the last without a gap.
   assign step = busy_q & (digit_q != 2'd3);
   assign complete = busy_q & (digit_q == 2'd3);
 
@@ -116,7 +116,7 @@ module bgs_prob #(
       if (drain_start) begin
         product_target_q <= '0;
       end else if (complete) begin
-        product_target_q <= product_target_q + GEN_BITS'(1);
+        product_target_q <= product_target_q + GENERATOR_BITS'(1);
       end
     end
   end
@@ -144,13 +144,13 @@ module bgs_prob #(
 
   always_comb begin
     for (int gen = 0; gen < NUM_GENERATORS; gen++) begin
-      p_valid[gen] = complete & (product_target_q == GEN_BITS'(gen));
+      p_valid[gen] = complete & (product_target_q == GENERATOR_BITS'(gen));
     end
   end
 
   // Check that every finished p is taken
   always @(posedge clk) begin
-    if (complete) begin
+    if (rst_n && complete) begin
       assert (p_ready[product_target_q]);
     end
   end
