@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/bgs_func.sdc",
-      "flow/bgs_shift.sdc"
+      "flow/bgs_func.sdc"
     ]
   },
   "goal": {

@@ -294,6 +294,12 @@ testbench must wait for ``apb_pready`` rather than count cycles. An access
 that follows another at once may wait a few more cycles while the previous
 handshake completes.
 
+The bus may be shared with other slaves. The bridge takes part only in
+transfers in which ``apb_psel`` is high. While ``apb_psel`` is low it ignores
+``apb_penable``, ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata``, also
+through the access phase of another slave, and holds ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` at 0.
+
 A read returns the register value at the ``clk`` edge at which the core
 performs the access, a few cycles before ``apb_pready``.
 
@@ -485,6 +491,15 @@ The clear after reset starts when the core's synchronizer releases, at the
 second ``clk`` edge after ``rst_n`` rises. It writes zero to all 512 words of
 every bank, one word a cycle, and then sets ``STATUS.CLEAR_DONE``. Events and
 row ends wait for it, while APB accesses are performed as usual.
+
+In functional operation ``apb_pready`` rises no earlier than the fifth
+``pclk`` edge after ``presetn`` rises, and no earlier than the eighth if
+``rst_n`` has stayed high since before ``presetn`` fell, because the bridge's
+synchronizer releases at the second edge, its synchronized copies of the
+acknowledge and of the core's reset level restart with it and follow the core
+from the fourth, an access starts at the fifth edge at the earliest, and the
+acknowledge of an access that the core performs needs two more edges to pass
+its synchronizer.
 
 Test inputs
 -----------

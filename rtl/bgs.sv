@@ -1,6 +1,6 @@
 // Gelnhausen-BGS top
 module bgs #(
-  parameter int NUM_GENERATORS = 4
+  parameter int NUM_GENERATORS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

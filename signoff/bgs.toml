@@ -23,6 +23,77 @@ sdc = ["flow/bgs_func.sdc"]
 name = "shift"
 sdc = ["flow/bgs_shift.sdc"]
 
+# The SRAM's address and mask pins
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the macro's Liberty sets a 0.04 ns slew limit on its address and mask pins that no kit cell meets; the SDC holds them to 1.0 ns"
+
+# Clock, reset and test ports, driven like the others
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "pclk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "presetn"
+driver = "sky130_fd_sc_hd__buf_2"
+
+# Scan shift: the tester's budgets, and the functional ports as in func
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 20
+
+[[timing.port]]
+name = "ev_*"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "hist_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
 # Scan is added by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -22,6 +22,10 @@ module bgs_tb;
   localparam real PCLK_PERIOD = 40.0;
   localparam real CORE_RESET_MIN = 160.0;
   localparam real APB_RESET_MIN = 80.0;
+  // First pclk edges after presetn rises at which apb_pready may be high in
+  // functional operation, for any response and for one that the core gives
+  localparam int APB_FIRST_RESPONSE_EDGE = 5;
+  localparam int APB_FIRST_CORE_RESPONSE_EDGE = 8;
 
   // Bench bounds that the specification leaves open
   // A drain cannot finish before this many of its beats have transferred, because the
@@ -205,8 +209,11 @@ module bgs_tb;
   real core_assert_time [$];
   real core_release_time [$];
   real apb_release_time;
+  real apb_assert_time;
+  bit apb_release_bypassed;
   int core_resets;
   int apb_resets;
+  longint foreign_transfers;
 
   // Status prediction, one entry a clk cycle
   bit ring_valid [RING];
@@ -785,6 +792,25 @@ module bgs_tb;
     apb_end_cycle = cycle;
   endtask
 
+  // Transfer to another slave of the shared bus: apb_psel stays low through
+  // the setup phase and an access phase of waits + 1 cycles
+  task automatic apb_foreign_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int waits);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = addr;
+    apb_pwrite = write;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    repeat (waits + 1)
+      @(posedge pclk);
+    #1;
+    apb_penable = 1'b0;
+  endtask
+
   // Relation of an access to the core resets:
   // 0 none, 1 rst_n asserted during the access, 2 begun in the tail of a release,
   // 3 begun while the bridge must count the core as in reset
@@ -911,6 +937,8 @@ module bgs_tb;
   bit request_write;
   bit request_aligned;
   bit request_hold;
+  bit request_foreign;
+  int request_waits;
   logic [11:0] request_addr;
   logic [31:0] request_wdata;
   logic [31:0] response_rdata;
@@ -932,6 +960,7 @@ module bgs_tb;
     request_wdata = wdata;
     request_aligned = aligned;
     request_hold = hold_through_reset;
+    request_foreign = 1'b0;
     apb_request_done = 1'b0;
     apb_request = 1'b1;
     wait (apb_request_done);
@@ -948,6 +977,12 @@ module bgs_tb;
       int index;
       wait (apb_request);
       apb_request = 1'b0;
+      if (request_foreign) begin
+        apb_foreign_transfer(request_write, request_addr, request_wdata, request_waits);
+        foreign_transfers++;
+        apb_request_done = 1'b1;
+        continue;
+      end
       index = int'(request_addr[11:2]);
       if (request_write && (index == REG_RECIP || index == REG_SHOTS) && !cfg_busy)
         fail("bench: RECIP or SHOTS written without the row-end interlock");
@@ -967,6 +1002,28 @@ module bgs_tb;
       apb_request_done = 1'b1;
     end
   end
+
+  // A transfer of another slave, which the bridge must ignore
+  task automatic apb_foreign(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int waits);
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_foreign = 1'b1;
+    request_waits = waits;
+    apb_request_done = 1'b0;
+    apb_request = 1'b1;
+    wait (apb_request_done);
+    request_foreign = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_foreign_random();
+    logic [11:0] addr = rng.chance(70) ? 12'(rng.below(6) * 4) : 12'(rng.next());
+    apb_foreign(rng.chance(60), addr, rng.next(), rng.below(4));
+  endtask
 
   task automatic apb_write(logic [11:0] addr, logic [31:0] data);
     logic [31:0] rdata;
@@ -1021,6 +1078,16 @@ module bgs_tb;
     apb_write(ADDR_CTRL, {31'(rng.next()), value});
   endtask
 
+  // True when rst_n has stayed high since before the last presetn assertion
+  function automatic bit core_quiet_since_apb_reset();
+    int last = core_assert_time.size() - 1;
+    if (!rst_n)
+      return 1'b0;
+    if (last < 0)
+      return 1'b1;
+    return core_release_time[last] >= 0.0 && core_release_time[last] < apb_assert_time;
+  endfunction
+
   // APB protocol rules, checked just before each pclk rise
   always @(negedge pclk) begin
     #(PCLK_PERIOD / 2.0 - 1.0);
@@ -1031,6 +1098,15 @@ module bgs_tb;
         fail("apb_pready is high while the bridge's reset synchronizer releases");
       if (apb_pready === 1'b1 && !(apb_psel && apb_penable))
         fail("apb_pready is high outside the access phase");
+      if (apb_pready === 1'b1 && apb_psel !== 1'b1 && apb_penable === 1'b1)
+        fail("apb_pready answered the access phase of another slave (apb_psel low)");
+      if (presetn && apb_pready === 1'b1 && !apb_release_bypassed) begin
+        if ($realtime < pclk_rise_after(apb_release_time, APB_FIRST_RESPONSE_EDGE))
+          fail($sformatf("apb_pready is high before pclk edge %0d after presetn rose", APB_FIRST_RESPONSE_EDGE));
+        else if (core_quiet_since_apb_reset() && $realtime < pclk_rise_after(apb_release_time, APB_FIRST_CORE_RESPONSE_EDGE))
+          fail($sformatf("apb_pready is high before pclk edge %0d after presetn rose, with rst_n high throughout",
+                         APB_FIRST_CORE_RESPONSE_EDGE));
+      end
       if (apb_pready !== 1'b1 && apb_prdata !== 32'h0)
         fail($sformatf("apb_prdata is %08h without apb_pready", apb_prdata));
       if (apb_pready !== 1'b1 && apb_pslverr !== 1'b0)
@@ -1079,12 +1155,14 @@ module bgs_tb;
 
   task automatic apb_reset_assert();
     presetn = 1'b0;
+    apb_assert_time = $realtime;
     apb_resets++;
   endtask
 
   task automatic apb_reset_release();
     presetn = 1'b1;
     apb_release_time = $realtime;
+    apb_release_bypassed = test_mode;
   endtask
 
   // Core reset of the given length at a time clear of clk edges
@@ -1217,6 +1295,8 @@ module bgs_tb;
       fail($sformatf("%0d beats of the reference file never arrived", file_q.size()));
     $display("run %s: %0d row ends, %0d events, %0d beats checked, %0d APB accesses (%0d with apb_pslverr), %0d core and %0d APB resets, %0d cycles",
              test_name, row_seq, events_accepted, beats_transferred, apb_accesses, apb_errors, core_resets, apb_resets, cycle);
+    if (foreign_transfers > 0)
+      $display("run %s: %0d transfers to other slaves ignored", test_name, foreign_transfers);
     if (latency_checked > 0)
       $display("run %s: first beat at most %0d cycles after its row end over %0d rows with hist_ready high, %0d rows checked for consecutive beats",
                test_name, latency_max, latency_checked, spans_checked);
@@ -1435,6 +1515,33 @@ module bgs_tb;
     end
   endtask
 
+  // Cycles after the accepted row end: the pipeline emptying, the drain start, the p engine
+  // and seeds before the first beat, the beats, the last clears and the rise of ev_ready
+  int drain_reset_offsets [] = '{1, 2, 3, 4, 5, 6, 7, 9, 12, 20, 30, 40, 50, 54, 56, 58, 64, 128, 300,
+                                 500, 560, 563, 565, 566, 567, 568, 570, 580};
+
+  task automatic drain_reset_sweep();
+    int row = 36;
+    for (int step = 0; step < drain_reset_offsets.size(); step++) begin
+      int seq = row_seq;
+      int offset = drain_reset_offsets[step];
+      stim.random_row(row, 40, 90, 40, 20, 1'b1);
+      wait_accepted(seq, 4000);
+      while (cycle < accept_cycle[seq] + offset)
+        @(negedge clk);
+      core_reset_pulse(CORE_RESET_MIN, 1'b1);
+      wait_bridge_ready();
+      configure_random();
+      set_enable(1'b1);
+      row = (row + 1) % 64;
+      stim.random_row(row, 40, 90, 40, 20, 1'b1);
+      wait_drained(20000);
+      row = (row + 2) % 64;
+    end
+    $display("resets: rst_n at %0d points of a drain, from %0d to %0d cycles after the row end, each followed by a row next to it",
+             drain_reset_offsets.size(), drain_reset_offsets[0], drain_reset_offsets[drain_reset_offsets.size() - 1]);
+  endtask
+
   task automatic test_resets();
     int seq;
     logic [31:0] rdata;
@@ -1512,6 +1619,11 @@ module bgs_tb;
     apb_reset_pulse(APB_RESET_MIN + rng.below(100), 1'b1, ADDR_SHOTS);
     wait_drained(20000);
     read_all_registers();
+    $display("resets: transfers of other slaves while the bridge leaves reset");
+    apb_reset_pulse(APB_RESET_MIN, 1'b0, ADDR_ID);
+    repeat (4)
+      apb_foreign_random();
+    read_all_registers();
 
     // Both resets during a drain, then both during accumulation released together
     seq = row_seq;
@@ -1563,6 +1675,8 @@ module bgs_tb;
     apb_check(ADDR_ID);
     apb_write(ADDR_CTRL, 32'h1);
     apb_check(ADDR_ROW_COUNT);
+    apb_foreign(1'b1, ADDR_CTRL, 32'h1, 2);
+    apb_foreign(1'b0, ADDR_ID, 32'h0, 0);
     move_clear_of_edges();
     core_reset_release();
     wait_bridge_ready();
@@ -1593,6 +1707,9 @@ module bgs_tb;
     stim.random_row(30, 300, 80, 70, 30, 1'b1);
     wait_drained(20000);
 
+    // rst_n in each phase of a drain, then a row next to the one that was cut
+    drain_reset_sweep();
+
     // Test mode bypasses the synchronizers
     $display("resets: test_mode high with scan_en low");
     test_mode = 1'b1;
@@ -1616,6 +1733,23 @@ module bgs_tb;
 
   // ------------------------------------------------------------------
   // Edges
+
+  // A row whose pixels all have p_raw = target, with every bin of one pixel a lane above its Er.
+  // The rows next to it must hold zero in the map, so that every box sum is 3.
+  task automatic floor_case(int row, int pixel, logic [15:0] shots, longint unsigned target);
+    logic [31:0] recip = 32'((target * 512 + 2) / 3);
+    int height;
+    model.expected_background(target, shots);
+    height = int'(model.background[0]) + 1;
+    configure(recip, shots);
+    stim.floor_row(row, pixel, height);
+    wait_drained(20000);
+    for (int lane = 0; lane < 4; lane++)
+      if (model.p_of[16 * lane + pixel] != target)
+        fail($sformatf("bench: floor case of row %0d has p_raw %0d in lane %0d, expected %0d",
+                       row, model.p_of[16 * lane + pixel], lane, target));
+    $display("edges: row %0d, N %0d, p_raw %0d, %0d events in every bin of pixel %0d checked", row, shots, target, height, pixel);
+  endtask
 
   task automatic test_edges();
     logic [31:0] data;
@@ -1659,6 +1793,31 @@ module bgs_tb;
     apb_check(ADDR_STATUS | 12'h3);
     apb_check(ADDR_CTRL | 12'h2);
     $display("edges: register read-back checked");
+
+    // Transfers of other slaves on the shared bus, alone and right after own ones
+    cfg_lock();
+    apb_write(ADDR_RECIP, 32'h1357_9BDF);
+    apb_write(ADDR_SHOTS, 32'h0000_0123);
+    for (int index = 0; index < 24; index++) begin
+      logic [11:0] addr = 12'(4 * (index % 6));
+      apb_foreign(1'b1, addr, ~reg_value[index % 6], index % 4);
+      apb_foreign(1'b0, addr, rng.next(), (index + 1) % 4);
+      if (index % 3 == 0)
+        apb_foreign(1'b1, 12'(rng.next()), rng.next(), 0);
+      apb_check(addr);
+    end
+    cfg_unlock();
+    apb_foreign(1'b1, ADDR_CTRL, 32'h1, 3);
+    read_all_registers();
+    $display("edges: %0d transfers to other slaves left the registers and apb_pready alone", foreign_transfers);
+
+    // Floor boundaries of the recursion
+    set_enable(1'b1);
+    floor_case(20, 5, 16'd4886, 17618);
+    floor_case(23, 10, 16'd1532, 88714);
+    floor_case(26, 3, 16'd1546, 46261);
+    floor_case(29, 12, 16'd2446, 35199);
+    $display("edges: products one or two units below a multiple of 2^23 checked");
 
     // Edge rows and columns across two frames
     configure(32'h0040_0000, 16'd60);
@@ -1961,6 +2120,10 @@ module bgs_tb;
 
   task automatic random_apb_op();
     logic [11:0] addr;
+    if (rng.chance(15)) begin
+      apb_foreign_random();
+      return;
+    end
     case (rng.below(10))
       0: addr = ADDR_ID;
       1, 2: addr = ADDR_STATUS;
@@ -2167,6 +2330,9 @@ module bgs_tb;
     apb_accesses = 0;
     apb_errors = 0;
     apb_release_time = -1000.0;
+    apb_assert_time = -1000.0;
+    apb_release_bypassed = 1'b0;
+    foreign_transfers = 0;
     core_resets = 0;
     apb_resets = 0;
     failures = 0;

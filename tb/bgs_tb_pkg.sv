@@ -326,6 +326,18 @@ package bgs_tb_pkg;
       zip(row, 1'b1);
     endfunction
 
+    // One ambient count on every pixel, and height events in every bin of one pixel a lane
+    function void floor_row(int row, int pixel, int height);
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int column = 0; column < 16; column++)
+          lane_event(lane, column, rng.below(64), 1'b0);
+        repeat (height)
+          for (int bin = 0; bin < 64; bin++)
+            lane_event(lane, pixel, bin, 1'b1);
+      end
+      zip(row, 1'b1);
+    endfunction
+
     // Counts past 65535 on columns 15 and 16, bins past 65535 on columns 47 and 48
     function void saturation_row(int row, int events);
       for (int index = 0; index < events; index++) begin

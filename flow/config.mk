@@ -1,0 +1,83 @@
+# Gelnhausen-BGS flow settings
+
+export DESIGN_NAME = bgs
+export PLATFORM = sky130hd
+
+# Run-time folders, given by the Makefile
+WORK_HOME ?= build
+FLOW_VARIANT ?= base
+BGS_MACRO_DIR = $(WORK_HOME)/macros
+BGS_FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
+
+# Design
+NUM_GENERATORS ?= 2
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export VERILOG_TOP_PARAMS = NUM_GENERATORS $(NUM_GENERATORS)
+export SDC_FILE = flow/bgs_flow.sdc
+export BGS_SDC_FILE = flow/bgs_flow.sdc
+export SKIP_REPORT_METRICS = 1
+
+# SRAM views, run-time copies made by flow/macro_views.py
+BGS_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(BGS_MACRO_DIR)/$(BGS_SRAM).lef
+export ADDITIONAL_LIBS = $(BGS_MACRO_DIR)/$(BGS_SRAM).lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(BGS_SRAM).gds
+
+# Corners
+BGS_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(BGS_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BGS_KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis maps to the slow corner, where the platform would give it the
+# typical library
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The delay script of ABC_AREA and no full-adder cells give parallel adders.
+# The stock settings left the multipliers 18 ns short at placement. Without
+# -noabc the netlist has 34,500 cells and meets placed timing; with it, 48,700
+# cells and 0.4 ns more slack (runs/synthesis.rst).
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS =
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# Floorplan
+-include $(BGS_FLOORPLAN_DIR)/floorplan.mk
+export BGS_SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+export IO_CONSTRAINTS = $(BGS_FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BGS_FLOORPLAN_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BGS_FLOORPLAN_DIR)/blockages.tcl
+export TAPCELL_TCL = $(BGS_FLOORPLAN_DIR)/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/reserved_tracks.tcl
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+# The routability mode counts the tiles over the banks as overflowed, so it
+# stalls near their share of the core and only inflates cells. It is off.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = flow/padding.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_plan.tcl
+export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
+
+# The placement improver left a padded cell beside a neighbour once, which
+# check_placement then rejects, so the legal placement stands as it is
+export ENABLE_DPO = 0
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/padding.tcl
+export POST_CTS_TCL = flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
