@@ -26,7 +26,7 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS = $(RTL) flow/bgs_flow.sdc flow/bgs_func.sdc $(MACROS)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl \
 	flow/reserved_tracks.tcl
-PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/place_report.tcl
+PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl flow/place_report.tcl
 
 .PHONY: macros synth floorplan place check_floorplan clean
 

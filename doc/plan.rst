@@ -60,7 +60,7 @@ The units are:
      - 1
      - p and q from the box sum and ``RECIP``
    * - ``bgs_generator``
-     - ``NUM_GENERATORS`` (2 or 4, built with 4)
+     - ``NUM_GENERATORS`` (2 or 4, built with 2)
      - expected background, two bins a cycle, with its seed unit
    * - ``bgs_drain``
      - 1

@@ -74,10 +74,29 @@ export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 export ENABLE_DPO = 0
 
 # Clock tree
+# The stock builder with clkbuf_16 at the root and in the tree above the
+# sink clusters. Its own rules stay off (ODB-0445 in the repair that follows);
+# flow/cts_repair.tcl gives the trunk nets double spacing after the repair.
+BGS_CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -tree_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {$(BGS_CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/padding.tcl
 export POST_CTS_TCL = flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global route
+# The capacities for global routing are set at the end of flow/cts_repair.tcl,
+# since they stay in the database and the placer must not see them.
 export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/antenna_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed route
+# Each antenna round after detailed routing costs a whole routing pass
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# Finishing
+export USE_FILL = 1

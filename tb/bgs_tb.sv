@@ -1812,11 +1812,16 @@ module bgs_tb;
     $display("edges: %0d transfers to other slaves left the registers and apb_pready alone", foreign_transfers);
 
     // Floor boundaries of the recursion
+    // In each case one product of the even-bin or the odd-bin recursion, for four and
+    // for two generators, ends 1 or 2 units below a multiple of 2^23, and the error of
+    // a product that is not truncated reaches a bin at a rounding edge.
     set_enable(1'b1);
     floor_case(20, 5, 16'd4886, 17618);
     floor_case(23, 10, 16'd1532, 88714);
-    floor_case(26, 3, 16'd1546, 46261);
-    floor_case(29, 12, 16'd2446, 35199);
+    floor_case(26, 7, 16'd4898, 17618);
+    floor_case(29, 3, 16'd1546, 46261);
+    floor_case(32, 12, 16'd2446, 35199);
+    floor_case(35, 14, 16'd2457, 35199);
     $display("edges: products one or two units below a multiple of 2^23 checked");
 
     // Edge rows and columns across two frames

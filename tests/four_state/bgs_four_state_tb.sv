@@ -6,7 +6,7 @@ module bgs_four_state_tb;
   localparam real PCLK_PERIOD = 40.0;
 
   reg          clk = 1'b0;
-  reg          rst_n = 1'b0;
+  reg          rst_n = 1'bx;
   reg  [3:0]   ev_valid = 4'd0;
   reg  [15:0]  ev_pixel = 16'd0;
   reg  [23:0]  ev_bin = 24'd0;
@@ -20,7 +20,7 @@ module bgs_four_state_tb;
   wire [5:0]   hist_row;
   wire         hist_last;
   reg          pclk = 1'b0;
-  reg          presetn = 1'b0;
+  reg          presetn = 1'bx;
   reg          apb_psel = 1'b0;
   reg          apb_penable = 1'b0;
   reg          apb_pwrite = 1'b0;
@@ -176,8 +176,13 @@ module bgs_four_state_tb;
 
   initial begin
     // Hold both resets from time 0 with the clocks running
+    // Drive them from unknown to low 1 ps after time 0, so that every asynchronous reset
+    // sees a falling edge before the first clock edge instead of racing it.
+    #0.001;
+    rst_n = 1'b0;
+    presetn = 1'b0;
     $display("four_state: both resets asserted from time 0");
-    #200.0;
+    #199.999;
     presetn = 1'b1;
     #53.0;
     rst_n = 1'b1;
