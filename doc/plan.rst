@@ -263,6 +263,11 @@ bins), stepping by E_(k+4) = E_k x q4. With two, generator g serves lanes 2g
 and 2g+1 in alternate cycles and steps by E_(k+2) = E_k x q2. Each half of a
 multiplier closes in one cycle, so no multicycle path is needed.
 
+The block is built with two generators. At the first synthesis four
+generators gave 75,037 cells and two gave 34,524 with the settings that meet
+placed timing, and two is the count nearest the planned 37,000 cells. The
+drain then takes 1,024 cycles a row.
+
 The seed unit of each generator computes the next pixel's seeds during the
 current pixel. With four generators these are E_0, q2, q4, E_1, E_2 and E_3:
 six products with a dependency chain three deep. The seed multiplier retires

@@ -75,7 +75,12 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Scan ports
-# The chains are shifted only in shift mode, whose constraints time these
-# ports. In this mode scan_in is never selected and scan_out is unused.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# In this mode scan_in reaches only the deselected scan inputs, and scan_out
+# follows the last flop of its chain. They keep the event interface's budget
+# so that a tester or the chip top can sample scan_out at speed.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_clock -max 5.3 $scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_inputs
+set_output_delay {*}$core_clock -max 5.3 $scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $scan_outputs

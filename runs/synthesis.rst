@@ -62,3 +62,19 @@ four-generator setting keeps a simulation of its own.
 
 Reports read: ``synth_cells.rpt`` and ``3_place_timing.rpt`` of each variant.
 The variants other than the built one are not kept as flow settings.
+
+The built setting's placed report (``3_place_timing.rpt``) begins::
+
+   worst slack max 0.33
+   tns max 0.00
+   worst slack min 0.11
+   tns min 0.00
+
+   g_gen[1].u_generator/u_seed_unit/preset_even[22]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)   11.99   11.65    0.33 (MET)
+
+and ``Electrical limit violations: slew 0 capacitance 0``. The worst path is
+the seed unit's preset of the recursion multiplier. The placed picture is
+place_base.png.
+
+Not checked at placement: clock latency and skew (ideal clocks), routed
+parasitics, and the scan chains, which were not stitched yet.

@@ -48,6 +48,18 @@ driver = "sky130_fd_sc_hd__buf_2"
 # Scan shift: the tester's budgets, and the functional ports as in func
 [[timing.port]]
 name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.3]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.3]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 driver = "sky130_fd_sc_hd__buf_2"
