@@ -1,12 +1,16 @@
 # Gelnhausen-BGS sign-off configuration
-include = "signoff/bgs.limits.toml"
+include = ["signoff/bgs.limits.toml", "signoff/bgs_sources.toml"]
 design = "design.json"
 patience = 6
 
+# The flow's results; -D results=FOLDER judges a saved copy of them
+[vars]
+results = "build/results/sky130hd/bgs/base"
+
 [files]
-synth = "build/results/sky130hd/bgs/base/1_2_yosys.v"
-odb = "build/results/sky130hd/bgs/base/6_final.odb"
-gds = "build/results/sky130hd/bgs/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # The kit's macro, with a project model that returns a wrong word on a
 # same-edge read and write of one word, as the silicon returns undefined data
@@ -136,3 +140,14 @@ reason = "four-phase request and acknowledge of the APB bridge"
 scheme = "qualified"
 from = ["*u_bridge*req_addr_q*", "*u_bridge*req_wdata_q*", "*u_bridge*req_write_q*", "*u_regs*rsp_rdata_q*", "*u_regs*rsp_err_q*"]
 reason = "held request and response words, stable while the synchronized request or acknowledge qualifies them"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the pclk and clk flip-flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned; the bridge decodes apb_paddr[11:2] as the interface description states"
