@@ -133,13 +133,18 @@ reason = "in test mode the reset synchronizers are bypassed and the tester holds
 # Configuration handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_bridge*req_q*", "*u_regs*ack_q*"]
-reason = "four-phase request and acknowledge of the APB bridge"
+from = ["u_bridge.req", "u_regs.ack"]
+reason = "four-phase request and acknowledge of the APB bridge, each through a bgs_sync2"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_bridge*req_addr_q*", "*u_bridge*req_wdata_q*", "*u_bridge*req_write_q*", "*u_regs*rsp_rdata_q*", "*u_regs*rsp_err_q*"]
-reason = "held request and response words, stable while the synchronized request or acknowledge qualifies them"
+from = ["u_bridge.req_addr", "u_bridge.req_wdata", "u_bridge.req_write"]
+reason = "the held request, stable from before the request rises until the acknowledge has fallen; the core uses it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
+reason = "the response register, written before the acknowledge rises and held until the next request; the bridge samples it only on the synchronized acknowledge"
 
 # Structure
 [[allow]]
@@ -151,3 +156,8 @@ reason = "lockup latches where a scan chain passes between the pclk and clk flip
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned; the bridge decodes apb_paddr[11:2] as the interface description states"
+
+[[allow]]
+what = "drivers"
+names = ["clock_trunk_*"]
+reason = "each clock trunk stage is two clkbuf_16 in parallel, with one input net and one output net, as the clock plan sets out"
