@@ -9,34 +9,42 @@ probability, removes the pile-up-shaped expected background from every bin
 and streams the row to the peak detector on a 128-bit valid/ready bus. It has
 eight 512x32 SRAM macros and is configured over APB3 on its own clock.
 
-![Placed layout](runs/place_base.png)
+![Routed layout](runs/route_base.png)
 
-The picture is the placed database of commit e243445 (macros blue, cell
-density grey, pins red); runs/synthesis.rst records that run.
+The picture is the routed database of the first pass (macros blue, cell
+density grey, clock buffers orange, pins red); runs/route_base.rst records
+that run.
 
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the model, the
 constraints and the flow through placement are complete at full size and pass
-their checks. Scan stitching, the clock tree, routing, the GDS and the full
-sign-off run are the open work; signoff/pending lists every check that is not
-met yet. RTL freeze has not been declared.
+their checks in CI. A first full pass has been routed to GDS and judged by
+`signoff` (runs/signoff_pass1.rst). It routes with no router violation and
+passes LVS, equivalence, gate-level simulation, crossings, power and drop,
+but misses the clock targets, hold in shift mode, the antenna rule, the SRAM
+pin loads and manufacturability rules 1 and 3; signoff/pending lists each with
+its figure. RTL freeze has not been declared.
+
+Figures come from commit e243445 (placement) and from the first routed pass
+of commit 67e8403 with its flow changes (runs/route_base.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | placed WNS +0.33 ns, TNS 0 | placement, e243445 |
-| Hold at ff | 50 ps uncertainty | placed +0.11 ns (ideal clocks) | placement, e243445 |
-| Cells | about 37,000 | 34,524 (two generators) | synthesis, e243445 |
+| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.420 ns routed (func) | sign-off, pass 1 |
+| Hold | 50 ps uncertainty, ss and ff | func +0.096 ns at ff; shift -2.324 ns at ss | sign-off, pass 1 |
+| Cells | about 37,000 | 34,524 synthesized (two generators) | synthesis, e243445 |
 | Starting utilization, outline | 45%, 3:2 | 45.0%, core 2,917.3 x 1,944.8 um, die 2,937.6 x 1,966.6 um | floorplan, e243445 |
 | Accumulation rate | 4 events a cycle | 4.0 (24,000 in 6,000 cycles) | bench workload |
 | Drain of a row | 512 cycles with four generators, 1,024 with two | 1,023 cycles first to last beat, two generators | bench workload |
 | First beat after row end | under 64 cycles | 49 cycles | bench |
 | E_k against N p (1-p)^k | within one count | 0.62 counts worst (two generators) | model/check_bound.py |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff, e243445 |
-| Coverage | 90% lines and branches | 99.6%, 99.6% | signoff, e243445 |
-| Clock insertion, skew | at most 3.5 ns, 0.7 ns | not measured yet | |
-| Static IR drop | 2% per rail | not measured yet | |
-| Manufacturability rules | four counts of zero | not measured yet | |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off |
+| Coverage | 90% lines and branches | 99.6%, 99.6% | sign-off |
+| Clock insertion, skew | at most 3.5 ns, 0.7 ns | 4.160 ns, 1.913 ns at ss (missed) | scripts/check_clock.py, pass 1 |
+| Static IR drop | 2% per rail at 6 mW a macro | 0.32% (5.7 mV), estimate | sign-off, pass 1 |
+| Manufacturability rules | four counts of zero | 2,763 / 0 / 359 / 0 (missed) | scripts/check_rules.py, pass 1 |
+| Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, pass 1 |
 
 ## Building and testing
 
@@ -58,6 +66,10 @@ targets, and runs `signoff run --early` on it.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into build/ |
 | `make macros` | run-time SRAM views (antenna areas, no 0.04 ns slew limit) |
+| `make cts`, `make route`, `make final` | later flow stages, each from the saved database before it |
+| `signoff run signoff/bgs.toml` | the whole sign-off, on build/results/sky130hd/bgs/base |
+| `scripts/check_rules.py`, `scripts/check_clock.py` | rule counts and clock figures of a database (run with `openroad -python`) |
+| `scripts/scan_shift.sh`, `scripts/four_state.sh` | scan shift and four-state simulations |
 | `python3 model/check_bound.py` | the E_k bound sweep |
 | `python3 model/gen_cases.py --check` | regenerates tests/cases and compares |
 
