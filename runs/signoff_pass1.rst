@@ -52,8 +52,9 @@ on a path through a macro, the power and the drop are estimates.
      - ambient bank ``dout1`` loads up to 141.2 fF (limit 27.56), 111 pins
        over the 1.0 ns slew limit at ss
    * - drc, lvs
-     - see below
-     -
+     - pass
+     - the kit's KLayout deck (1,071 s) and Magic with Netgen (617 s); the
+       macros are black boxes, density not checked
 
 The project's own checks on the same database:
 
