@@ -26,9 +26,10 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS = $(RTL) flow/bgs_flow.sdc flow/bgs_func.sdc $(MACROS)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl \
 	flow/reserved_tracks.tcl
-PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl flow/place_report.tcl
+PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl \
+	flow/place_report.tcl
 
-.PHONY: macros synth floorplan place check_floorplan clean
+.PHONY: macros synth floorplan place check_floorplan cts route final handoff clean
 
 macros: $(MACROS)
 
@@ -64,6 +65,50 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 check_floorplan: $(RESULTS)/3_place.odb
 	openroad -no_init -no_splash -python scripts/check_floorplan.py --odb $< --flow-variant $(FLOW_VARIANT) \
 		--work-home $(WORK_HOME) --num-generators $(NUM_GENERATORS)
+
+# Clock tree, routing and the finished layout. Each restarts from the saved
+# database of the stage before, whatever its age.
+cts:
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) do-route
+
+final: $(WORK_HOME)/finish/fill.json $(WORK_HOME)/finish/sky130hd.lyt
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Run-time copies of the platform's fill rules and stream setup. Fill goes
+# on met1 to met3 only, since met4 keeps every fourth track free and met5
+# carries only the grid. The stream setup maps the fill to the kit's fill
+# layers (met1 36/28 to met3 34/28) and leaves out the placement blockages,
+# which it would write to a layer of no meaning.
+$(WORK_HOME)/finish/fill.json: $(FLOW_HOME)/platforms/sky130hd/fill.json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+		rules["layers"] = {name: layer for name, layer in rules["layers"].items() if name in ("met1", "met2", "met3")}; \
+		json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
+$(WORK_HOME)/finish/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed -e "s|'met5.short : 72/15'|&;'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'|" \
+		-e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $< > $@
+
+# Hand-off views from the finished layout, the timing views one corner a
+# session
+HANDOFF = $(WORK_HOME)/handoff
+handoff:
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/bgs.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/bgs.v
+	cp flow/bgs_func.sdc $(HANDOFF)/bgs_func.sdc
+	cp flow/bgs_shift.sdc $(HANDOFF)/bgs_shift.sdc
+	for corner in slow fast; do \
+		BGS_CORNER=$$corner BGS_HANDOFF_DIR=$(HANDOFF) BGS_FINAL_ODB=$(RESULTS)/6_final.odb \
+		BGS_MACRO_LIB=$(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl || exit 1; \
+	done
+	ls -l $(HANDOFF)
 
 # Any flow step by its own target, for example orfs-do-3_5_place_dp to
 # restart detailed placement from the saved database of the step before

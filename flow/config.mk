@@ -74,29 +74,45 @@ export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 export ENABLE_DPO = 0
 
 # Clock tree
-# The stock builder with clkbuf_16 at the root and in the tree above the
-# sink clusters. Its own rules stay off (ODB-0445 in the repair that follows);
-# flow/cts_repair.tcl gives the trunk nets double spacing after the repair.
+# flow/clock_trunk.tcl builds the core clock's trunk at the global placement
+# and names its taps and the gated clocks. The builder then makes a tree
+# below each of those nets and for pclk, with clkbuf_16 at the root of each.
+# Its own non-default rules stay off, since repair after the tree stops on
+# them (ODB-0445).
+# One gate for the register file, one for the drain, one for each lane and
+# one for each generator; flow/clock_trunk.tcl stops on any other count.
+export BGS_CLOCK_GATE_COUNT = $(shell echo $$((6 + $(NUM_GENERATORS))))
+BGS_CLOCK_GATES = $(shell seq 0 $$(($(BGS_CLOCK_GATE_COUNT) - 1)))
+BGS_CLOCK_NETS = pclk clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 clock_tap_south \
+  $(addprefix clock_gated_,$(BGS_CLOCK_GATES))
 BGS_CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -tree_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {$(BGS_CLOCK_BUFFERS)}
+  -buf_list {$(BGS_CLOCK_BUFFERS)} -clk_nets {$(BGS_CLOCK_NETS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/padding.tcl
 export POST_CTS_TCL = flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global route
-# The capacities for global routing are set at the end of flow/cts_repair.tcl,
-# since they stay in the database and the placer must not see them.
-export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/antenna_repair.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_setup.tcl
+# flow/antenna_repair.tcl replaces the flow's own antenna repair, at the
+# start of detailed routing
+export POST_GLOBAL_ROUTE_TCL = flow/antenna_check.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed route
-# Each antenna round after detailed routing costs a whole routing pass
+# Stop at the 20th iteration, converged or not. The antennas left after
+# detailed routing are counted, not repaired, since each repair round costs
+# another routing pass.
+export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Finishing
+# The fill rules and the stream setup are run-time copies made by the
+# Makefile, and replace the platform's
 export USE_FILL = 1
+override export FILL_CONFIG = $(WORK_HOME)/finish/fill.json
+override export KLAYOUT_TECH_FILE = $(WORK_HOME)/finish/sky130hd.lyt

@@ -1,16 +1,16 @@
 Runs
 ====
 
-Each run of the flow that decided something has a record in this folder.
-The table gives the stage that each run reached and its figures there.
-Timing is the flow's own at the stage reached, setup at the slow corner and
-hold at the fast one, with the flow SDC (scan controls free). The routed row
-is read from an extraction with the kit's calibre rules (max at the slow
-corner, min at the fast one). Overflow is that of the first global route,
-and the DRC count is the detailed router's own. Cell area leaves out fill,
-taps and the macros. Commit ``e243445+`` is that commit with the working
-tree's flow changes, before they were committed. Nothing here has been
-through sign-off.
+Each row is one flow run at the slow corner (ss, 1.60 V, 100 C) unless the
+stage says otherwise. Slack is in ns; hold is the worst hold slack at the fast
+corner. Overflow is the global router's, DRC the detailed router's violation
+count. A dash means the stage was not reached. The records beside this file
+give the cause and the fix for each run that decided something.
+
+The routed rows are read from an extraction with the kit's calibre rules,
+one corner a session, and their cell area leaves out fill, taps, diodes and
+the macros. Runs marked "working tree" were made from flow files that were
+not yet committed.
 
 .. list-table::
    :header-rows: 1
@@ -18,45 +18,100 @@ through sign-off.
    * - Run
      - Commit
      - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
+     - WNS
+     - TNS
+     - Hold
      - Overflow
-     - DRC count
+     - DRC
      - Cell area (um2)
-   * - abc2 (``synthesis.rst``)
+     - Record
+   * - stock
      - 9cae806
+     - placement
+     - -18.13
+     - -7,608.6
+     - n/a
+     - -
+     - -
+     - 353,305
+     - synthesis.rst
+   * - noabc4
+     - 9cae806
+     - placement
+     - +0.57
+     - 0
+     - +0.11
+     - -
+     - -
+     - 447,000
+     - synthesis.rst
+   * - abc4
+     - 9cae806
+     - placement
+     - -0.22
+     - -1.26
+     - +0.11
+     - -
+     - -
+     - 360,548
+     - synthesis.rst
+   * - noabc2
+     - 9cae806
+     - placement
+     - +0.70
+     - 0
+     - +0.11
+     - -
+     - -
+     - 302,514
+     - synthesis.rst
+   * - abc2 (built)
+     - e243445
      - placement
      - +0.33
      - 0
-     -
-     -
-     -
-     - 254,117 (synthesis)
-   * - stock tree (``cts_base.rst``)
-     - e243445+
+     - +0.11
+     - -
+     - -
+     - 254,117
+     - synthesis.rst
+   * - stock tree
+     - working tree
      - clock tree; global route stopped
      - -0.01
      - -0.01
      - +0.15
-     - not reached
-     -
+     - -
+     - -
      - not kept
-   * - stock tree, buffer at the port (``cts_base.rst``, ``route_base.rst``)
-     - e243445+
+     - cts_base.rst
+   * - stock tree, buffer at the port
+     - working tree
      - global route stopped (GRT-0232)
      - +0.05
      - 0
      - +0.15
      - 193
-     -
+     - -
      - not kept
-   * - built trunk, rows cut at the banks (``route_base.rst``)
-     - e243445+
-     - GDS
+     - cts_base.rst, route_base.rst
+   * - built trunk, rows cut at the banks
+     - working tree
+     - GDS, antennas not repaired
      - +0.43
      - 0
      - +0.10
      - 43
      - 0
-     - see ``route_base.rst``
+     - 332,583
+     - route_base.rst
+   * - as above, antennas repaired before detailed routing
+     - working tree
+     - GDS, 65 antenna nets left
+     - +0.46
+     - 0
+     - +0.10
+     - 43
+     - 0
+     - 332,583
+     - route_base.rst

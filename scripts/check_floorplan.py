@@ -52,6 +52,17 @@ def wire_layers(wire):
             layers.add(decoder.getVia().getTopLayer().getName())
 
 
+def pads(hook):
+    """True when the hook is flow/padding.tcl or a flow script that sources it."""
+    if "flow/padding.tcl" in hook:
+        return True
+    path = hook.strip()
+    if not path.startswith("flow/") or not os.path.isfile(path):
+        return False
+    with open(path) as handle:
+        return re.search(r"^\s*source\s+\S*flow/padding\.tcl", handle.read(), re.M) is not None
+
+
 def read_settings(args):
     command = ["make", "-s", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
                "DESIGN_CONFIG=flow/config.mk", f"WORK_HOME={args.work_home}",
@@ -257,7 +268,7 @@ def main():
 
     # Padding: settings before each legalization, then the placed rows
     hooks = [name for name in SETTINGS if name.startswith("PRE_")]
-    unpadded = [name for name in hooks if "flow/padding.tcl" not in settings.get(name, "")]
+    unpadded = [name for name in hooks if not pads(settings.get(name, ""))]
     check("padding hooks", not unpadded,
           ", ".join(f"{name} = {settings.get(name)}" for name in hooks))
     rows = {}
