@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/p
 PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl \
 	flow/place_report.tcl
 
-.PHONY: macros synth floorplan place check_floorplan cts route final handoff clean
+.PHONY: macros synth floorplan place check_floorplan cts route final handoff signoff clean
 
 macros: $(MACROS)
 
@@ -109,6 +109,27 @@ handoff:
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl || exit 1; \
 	done
 	ls -l $(HANDOFF)
+
+# Everything from a clean checkout: the layout, the hand-off, the sign-off
+# command and the project's own checks. Every check runs even when one before
+# it fails, and the target fails if any did.
+signoff:
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/bgs.toml -j $(NUM_CORES) || status=1; \
+	openroad -no_init -no_splash -exit -python scripts/check_rules.py --odb $(RESULTS)/6_final.odb \
+		--report $(HANDOFF)/bgs_rules.rpt || status=1; \
+	openroad -no_init -no_splash -exit -python scripts/check_clock.py --odb $(RESULTS)/6_final.odb \
+		--spef slow=$(HANDOFF)/bgs_slow.spef fast=$(HANDOFF)/bgs_fast.spef \
+		--report $(WORK_HOME)/reports/clock_check.rpt || status=1; \
+	bash scripts/scan_shift.sh --odb $(RESULTS)/6_final.odb || status=1; \
+	bash scripts/four_state.sh --netlist $(RESULTS)/6_final.v || status=1; \
+	bash scripts/bench_generators.sh --generators 4 || status=1; \
+	exit $$status
 
 # Any flow step by its own target, for example orfs-do-3_5_place_dp to
 # restart detailed placement from the saved database of the step before

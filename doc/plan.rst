@@ -17,7 +17,8 @@ eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It is clocked by ``clk``
 and registers are specified in the interface description; this document gives
 the behaviour behind them, the number formats, the floorplan and the clocking.
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit 1e2ad09. A later change of the RTL needs a
+reason from a report, a review or a failing test.
 
 Overview of operation
 ---------------------

@@ -19,20 +19,25 @@ that run.
 
 The block is **not signed off**. The RTL, the testbench, the model, the
 constraints and the flow through placement are complete at full size and pass
-their checks in CI. A first full pass has been routed to GDS and judged by
-`signoff` (runs/signoff_pass1.rst). It routes with no router violation and
-passes LVS, equivalence, gate-level simulation, crossings, power and drop,
-but misses the clock targets, hold in shift mode, the antenna rule, the SRAM
-pin loads and manufacturability rules 1 and 3; signoff/pending lists each with
-its figure. RTL freeze has not been declared.
+their checks in CI. The full design has been routed to GDS twice and judged
+by `signoff` in groups (runs/signoff_pass1.rst, runs/signoff_pass2.rst). Both
+passes route with no router violation; the first passes DRC and LVS, and both
+pass equivalence, gate-level simulation, crossings, power and drop. They miss
+the clock targets, hold in shift mode, the antenna rule, the SRAM pin loads
+and slews, and manufacturability rules 1 to 3; signoff/pending lists each with
+its figure and cause. `make signoff` is written but has not yet run from a
+clean checkout.
 
-Figures come from commit e243445 (placement) and from the first routed pass
-of commit 67e8403 with its flow changes (runs/route_base.rst).
+RTL freeze is declared at commit 1e2ad09: from there an RTL change needs a
+reason from a report, a review or a failing test.
+
+Figures come from the placement of commit e243445 and the second routed pass,
+which is the flow of commit 1e2ad09 (runs/route_base.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.420 ns routed (func) | sign-off, pass 1 |
-| Hold | 50 ps uncertainty, ss and ff | func +0.096 ns at ff; shift -2.324 ns at ss | sign-off, pass 1 |
+| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.456 ns routed, worst of both modes | sign-off, pass 2 |
+| Hold | 50 ps uncertainty, ss and ff | func +0.100 ns at ff; shift -2.302 ns at ss (missed) | sign-off, pass 2 |
 | Cells | about 37,000 | 34,524 synthesized (two generators) | synthesis, e243445 |
 | Starting utilization, outline | 45%, 3:2 | 45.0%, core 2,917.3 x 1,944.8 um, die 2,937.6 x 1,966.6 um | floorplan, e243445 |
 | Accumulation rate | 4 events a cycle | 4.0 (24,000 in 6,000 cycles) | bench workload |
@@ -41,10 +46,11 @@ of commit 67e8403 with its flow changes (runs/route_base.rst).
 | E_k against N p (1-p)^k | within one count | 0.62 counts worst (two generators) | model/check_bound.py |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off |
 | Coverage | 90% lines and branches | 99.6%, 99.6% | sign-off |
-| Clock insertion, skew | at most 3.5 ns, 0.7 ns | 4.160 ns, 1.913 ns at ss (missed) | scripts/check_clock.py, pass 1 |
-| Static IR drop | 2% per rail at 6 mW a macro | 0.32% (5.7 mV), estimate | sign-off, pass 1 |
-| Manufacturability rules | four counts of zero | 2,763 / 0 / 359 / 0 (missed) | scripts/check_rules.py, pass 1 |
-| Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, pass 1 |
+| Clock insertion, skew | at most 3.5 ns, 0.7 ns | 4.171 ns, 1.898 ns at ss (missed) | scripts/check_clock.py, pass 2 |
+| Static IR drop | 2% per rail at 6 mW a macro | 0.32% (5.7 mV), estimate | sign-off, pass 2 |
+| Manufacturability rules | four counts of zero | 2,720 / 378 / 359 / 0 (missed) | scripts/check_rules.py, pass 2 |
+| Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, pass 2 |
+| DRC, LVS | clean | clean on pass 1; pass 2 not finished | sign-off |
 
 ## Building and testing
 
