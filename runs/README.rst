@@ -95,8 +95,8 @@ not yet committed.
      - -
      - not kept
      - cts_base.rst, route_base.rst
-   * - built trunk, rows cut at the banks
-     - working tree
+   * - built trunk, rows cut at the banks (pass 1)
+     - between 67e8403 and 1e2ad09
      - GDS, antennas not repaired
      - +0.43
      - 0
@@ -105,8 +105,8 @@ not yet committed.
      - 0
      - 332,583
      - route_base.rst
-   * - as above, antennas repaired before detailed routing
-     - working tree
+   * - as above, antennas repaired before detailed routing (pass 2)
+     - 1e2ad09
      - GDS, 65 antenna nets left
      - +0.46
      - 0

@@ -3,17 +3,17 @@ bgs,bench_accum_cycles,6000
 bgs,bench_accum_events,24000
 bgs,bench_drain_cycles,1023
 bgs,bench_generators,2
-bgs,cell_area_um2,332583
+bgs,cell_area_um2,341521
 bgs,core_area_um2,5.6736e+06
 bgs,die_area_um2,5.77689e+06
 bgs,drain_cycles_per_generator,2046
 bgs,events_per_cycle,4
-bgs,excepted_endpoints,2904
+bgs,excepted_endpoints,2908
 bgs,exceptions,12
-bgs,hold_slack_ns,-2.3242
+bgs,hold_slack_ns,-2.30237
 bgs,max_delays_ns,13.333
 bgs,period_ns,13.333
-bgs,power_mw,104.029
-bgs,setup_slack_ns,0.420441
-bgs,timed_endpoints,22131
-bgs,wire_length_um,2.15615e+06
+bgs,power_mw,104.104
+bgs,setup_slack_ns,0.455615
+bgs,timed_endpoints,22133
+bgs,wire_length_um,2.14707e+06
