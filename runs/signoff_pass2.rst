@@ -46,7 +46,7 @@ typical view only, so paths through a macro, power and drop are estimates.
      - 104.1 mW, 0.32% (5.7 mV)
    * - drc, lvs
      - pass
-     - not finished when this record was written
+     - pass (KLayout deck 1,028 s, Magic and Netgen 1,350 s)
    * - scripts/check_rules.py
      - 2,763 / 0 / 359 / 0
      - 2,720 / 378 / 359 / 0

@@ -21,8 +21,7 @@ The block is **not signed off**. The RTL, the testbench, the model, the
 constraints and the flow through placement are complete at full size and pass
 their checks in CI. The full design has been routed to GDS twice and judged
 by `signoff` in groups (runs/signoff_pass1.rst, runs/signoff_pass2.rst). Both
-passes route with no router violation; the first passes DRC and LVS, and both
-pass equivalence, gate-level simulation, crossings, power and drop. They miss
+passes route with no router violation and pass DRC, LVS, equivalence, gate-level simulation, crossings, power and drop. They miss
 the clock targets, hold in shift mode, the antenna rule, the SRAM pin loads
 and slews, and manufacturability rules 1 to 3; signoff/pending lists each with
 its figure and cause. `make signoff` is written but has not yet run from a
@@ -50,7 +49,7 @@ which is the flow of commit 1e2ad09 (runs/route_base.rst).
 | Static IR drop | 2% per rail at 6 mW a macro | 0.32% (5.7 mV), estimate | sign-off, pass 2 |
 | Manufacturability rules | four counts of zero | 2,720 / 378 / 359 / 0 (missed) | scripts/check_rules.py, pass 2 |
 | Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, pass 2 |
-| DRC, LVS | clean | clean on pass 1; pass 2 not finished | sign-off |
+| DRC, LVS | clean | clean (kit's KLayout deck; Magic and Netgen), macros as black boxes | sign-off, pass 2 |
 
 ## Building and testing
 
