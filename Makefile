@@ -23,10 +23,10 @@ FLOORPLAN = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 MACROS = $(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 RTL = $(sort $(wildcard rtl/*.sv))
-SYNTH_INPUTS = $(RTL) flow/bgs_flow.sdc flow/bgs_func.sdc $(MACROS)
+SYNTH_INPUTS = $(RTL) flow/synth_clock_gating.tcl flow/bgs_flow.sdc flow/bgs_func.sdc $(MACROS)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl \
 	flow/reserved_tracks.tcl
-PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl flow/clock_trunk.tcl \
+PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl \
 	flow/place_report.tcl
 
 .PHONY: macros synth floorplan place check_floorplan cts route final handoff signoff clean
@@ -94,20 +94,32 @@ $(WORK_HOME)/finish/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	sed -e "s|'met5.short : 72/15'|&;'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'|" \
 		-e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $< > $@
 
-# Hand-off views from the finished layout, the timing views one corner a
-# session
+# Hand-off views from the finished layout. Each timing corner and each mode
+# has a session of its own. The rule check may fail, but its report must be
+# complete.
 HANDOFF = $(WORK_HOME)/handoff
+HANDOFF_WORK = $(WORK_HOME)/handoff_work
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_ENV = BGS_HANDOFF_DIR=$(HANDOFF) BGS_HANDOFF_WORK=$(HANDOFF_WORK) BGS_FINAL_ODB=$(RESULTS)/6_final.odb \
+	BGS_MACRO_LIB=$(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 handoff:
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/bgs.gds
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(PYTHON) flow/handoff_gds.py --gds $(RESULTS)/6_final.gds --out $(HANDOFF)/bgs.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/bgs.v
-	cp flow/bgs_func.sdc $(HANDOFF)/bgs_func.sdc
-	cp flow/bgs_shift.sdc $(HANDOFF)/bgs_shift.sdc
-	for corner in slow fast; do \
-		BGS_CORNER=$$corner BGS_HANDOFF_DIR=$(HANDOFF) BGS_FINAL_ODB=$(RESULTS)/6_final.odb \
-		BGS_MACRO_LIB=$(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+	$(HANDOFF_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff_layout.tcl
+	openroad -no_init -no_splash -exit -python flow/abstract_lef.py --odb $(RESULTS)/6_final.odb \
+		--raw $(HANDOFF_WORK)/bgs_raw.lef --out $(HANDOFF)/bgs.lef
+	for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_ENV) BGS_CORNER=$$corner \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl || exit 1; \
 	done
+	for mode in func shift; do \
+		$(HANDOFF_ENV) BGS_MODE=$$mode \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff_mode.tcl || exit 1; \
+	done
+	openroad -no_init -no_splash -exit -python scripts/check_rules.py --odb $(RESULTS)/6_final.odb \
+		--report $(HANDOFF)/bgs_rules.rpt || grep -q '^Result: ' $(HANDOFF)/bgs_rules.rpt
 	ls -l $(HANDOFF)
 
 # Everything from a clean checkout: the layout, the hand-off, the sign-off
@@ -124,11 +136,12 @@ signoff:
 	openroad -no_init -no_splash -exit -python scripts/check_rules.py --odb $(RESULTS)/6_final.odb \
 		--report $(HANDOFF)/bgs_rules.rpt || status=1; \
 	openroad -no_init -no_splash -exit -python scripts/check_clock.py --odb $(RESULTS)/6_final.odb \
-		--spef slow=$(HANDOFF)/bgs_slow.spef fast=$(HANDOFF)/bgs_fast.spef \
+		--spef slow=$(HANDOFF)/bgs_ss_100C_1v60.spef typical=$(HANDOFF)/bgs_tt_025C_1v80.spef fast=$(HANDOFF)/bgs_ff_n40C_1v95.spef \
 		--report $(WORK_HOME)/reports/clock_check.rpt || status=1; \
 	bash scripts/scan_shift.sh --odb $(RESULTS)/6_final.odb || status=1; \
 	bash scripts/four_state.sh --netlist $(RESULTS)/6_final.v || status=1; \
 	bash scripts/bench_generators.sh --generators 4 || status=1; \
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) || status=1; \
 	exit $$status
 
 # Any flow step by its own target, for example orfs-do-3_5_place_dp to

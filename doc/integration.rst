@@ -25,33 +25,58 @@ routed database. The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and
      - Content
    * - GDS
      - ``bgs.gds``
-     - full layout, with the SRAM macros merged in
+     - full layout with metal fill on met1 to met3, with the SRAM macros
+       merged in
    * - abstract LEF
      - ``bgs.lef``
-     - outline, pins, supply straps and obstructions, with the reserved met4
-       tracks left open where the reservation holds
+     - outline, signal pins, the met5 supply straps as pins ``VDD`` and
+       ``VSS``, and obstructions (see below)
    * - Liberty
      - ``bgs_<corner>.lib``
-     - timing model of the ports, one file a corner
+     - timing model of the ports, one file a corner, with the clock
+       insertion delay inside the arcs
    * - netlist
      - ``bgs.v``
      - routed gate-level Verilog with the scan chains stitched and the macros
        as instances
+   * - netlist with supplies
+     - ``bgs_pg.v``
+     - the same netlist with supply pins and the physical cells (taps,
+       fill and antenna diodes), for LVS
    * - SPEF
      - ``bgs_<corner>.spef``
-     - extracted parasitics, one file a corner
+     - extracted parasitics, one file a corner, with the kit's maximum,
+       nominal and minimum rules at ss, tt and ff
    * - SDC
      - ``bgs_func.sdc``, ``bgs_shift.sdc``
-     - the block's constraints, one file a mode
+     - the block's constraints and port budgets, one file a mode
    * - rule-check report
      - ``bgs_rules.rpt``
      - the count of each manufacturability rule on the routed database, and
        the met4 stubs in the macro pin-access bands, by pin
 
-The SRAM has only a typical Liberty view, so every arc of the Liberty views
-and every figure that passes through a macro is an estimate at the slow and
-fast corners. The macro's own views come from ``sky130_sram_macros`` in the
-PDK.
+The abstract obstructs met1 to met3 over the whole core and met4 over the
+whole outline, except the open spans of the reserved tracks (see Reserved met4
+tracks). Each open span is 0.9 um wide, centred on its track, which leaves a
+minimum-width route the minimum spacing on both sides. Where the block's own
+metal lies on a reserved track, that metal stays obstructed, and the rule-check
+report lists it under rule 3. met5 has no obstruction outside the supply pins,
+so your routes can cross the block on met5 between the straps.
+
+The Liberty views are written by ``write_timing_model`` from the functional
+constraints without the input drivers, one corner a session, so that no view
+carries another corner's delays. The SRAM has only a typical Liberty view, so
+every arc of the Liberty views and every figure that passes through a macro
+is an estimate at the slow and fast corners. The header of each Liberty file
+says so and gives the mean clock arrival at the block's registers at its
+corner. The macro's own views come from ``sky130_sram_macros`` in the PDK.
+
+The SDC files are written by ``write_sdc`` from the block's constraints, so
+they need no other file. Their port budgets count from the mean clock arrival
+at the block's registers, and each ``-reference_pin`` names the register clock
+pin in ``bgs.v`` nearest that mean at ``ss_100C_1v60``. When you time the block
+by its Liberty view, that pin does not exist, and the clock arrival in the
+Liberty header takes its place.
 
 Pins
 ----

@@ -486,11 +486,23 @@ consecutive and in order, and no chain ends on a first stage. ``scan_en`` and
 ``test_mode`` are held at 0 in functional mode. In shift mode both clock
 ports are driven at 40 ns from one source.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``bgs_clock_gate``,
-with the test enable on ``scan_en``: one for each generator and its seed unit
-(open only during a drain), one for the drain, one for each lane's counters
-and forwarding history, and one for the register file, plus those that
-synthesis infers for enabled register groups.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with the test enable on
+``scan_en``, so that every flip-flop is clocked in shift mode. The RTL places
+one behind ``bgs_clock_gate`` for each generator and its seed unit (open only
+during a drain), one for the drain, one for each lane's counters and
+forwarding history, and one for the register file. Synthesis gates every
+further group of four or more flip-flops that share an enable (Yosys
+``clockgate`` ahead of flip-flop mapping), so enabled registers have no
+enable multiplexers. A group under four flip-flops keeps its multiplexers,
+since a gate would cost more than they do. A register with a synchronous
+reset that overrides its enable is not gated, because its clock must run
+whenever the reset is asserted.
+
+Where an inferred gate sits below an RTL gate, the flow gives it the upper
+gate's clock and the AND of both enables. Both enables are latched in the
+same low phase, so the flip-flops see the same clock edges, and every gate
+then sits one level above its flip-flops. A unit gate whose flip-flops all
+sit behind inferred gates is then left with no load and is removed.
 
 Floorplan
 ---------
@@ -522,15 +534,82 @@ southwest corner, scan and ``test_mode`` on the west edge.
 Clocking
 --------
 
-The core clock enters at the southwest corner. A built trunk runs north along
-the west margin to the middle band and east along it, with a tap in each
-lane's slice. Trunk stages are two ``clkbuf_16`` in parallel about every
-1.5 mm (about 0.35 ns/mm at the slow corner). The budget to the farthest sink
-(largest x + y), with its clock gate, leaf buffer and the 5% late derate, is
-about 1.5 ns of trunk, 0.5 ns of clock gate and 0.5 ns of leaf, against the
-3.5 ns insertion limit, with skew within 0.7 ns. Trunk nets route on met3 and
-met4 at double spacing. The SRAM clock pins hang on the tree of their slice.
-``pclk`` serves only the south band.
+Both clock trees are built by ``flow/clock_tree.tcl`` from the legal
+placement, with no tree builder. Every register and SRAM clock pin hangs on a
+clock gate, and the gates are the tree's leaves. Each gate is copied so that
+every copy drives at most eight sinks within 80 um, and registers without an
+enable hang on balance gates of the same cell with the enable tied high, so
+that every sink sees the same cells at every corner. The SRAM clock pins are
+sinks of balance gates like the registers beside them.
+
+The core clock enters at the southwest corner. Above the gates it has five
+stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Load
+   * - root
+     - two ``clkbuf_16`` in parallel beside the ``clk`` pin
+     - the wire to the centre of the middle band, about 2.1 mm
+   * - centre
+     - eight ``clkbuf_16`` in parallel at the centre of the middle band
+     - the column drivers along the band
+   * - column
+     - two ``clkbuf_16`` in parallel on the band for every eight taps of one
+       of eight columns, within 900 um
+     - taps up and down the column
+   * - tap
+     - one ``clkbuf_16`` for every ten gates of a column within 300 um
+     - the gates
+   * - gate
+     - ``sdlclkp_4``
+     - at most eight sinks within 80 um
+
+Every sink therefore has the same six cells between the port and its clock
+pin, and the spread comes from the wires and loads of each stage. The budget
+at the slow corner, with the 5% late derate, is 2.2 ns to the tap inputs,
+0.5 ns for the tap and 0.45 ns for the gate, 3.15 ns in all against the
+3.5 ns limit, with 0.35 ns left for the difference between the placement's
+wire estimate and the routed wires. The skew budget is 0.5 ns at placement
+against the 0.7 ns limit. The gates' loads are sized for the 150 ps clock pin
+slew at the typical corner.
+
+The clock budget measured on the placement of the run named in
+runs/clock_tree.rst (slow corner, clock wires estimated on met4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage output
+     - Arrival (ns)
+   * - port driver (``buf_2``)
+     - 0.13
+   * - root
+     - 0.60
+   * - centre
+     - 1.32
+   * - column
+     - 2.07 to 2.20
+   * - tap
+     - 2.33 to 2.68
+   * - gate, at the clock pins
+     - 2.67 to 3.09
+
+``pclk`` serves the bridge and its synchronizers beside the APB pins. Its
+tree is a ``clkbuf_16`` at the port, a chain of ``clkdlybuf4s50_2`` delay
+cells, one tap and its gates. In shift mode the tester drives both clock
+ports from one source, so the configuration crossings are timed as paths of
+one clock. ``flow/clock_balance.tcl`` adds delay cells ahead of the tap until
+the mean arrival of ``pclk`` at its registers is within half a cell's delay
+of the core clock's (2.86 ns against 2.73 ns with two cells on that
+placement), so that those paths need no hold buffers.
+
+Clock nets from the port to the gate inputs route on met3 and met4 at double
+spacing (rule 1 below). The nets from the gates to the sinks are the only
+clock nets on lower layers.
 
 Power grid
 ----------

@@ -45,6 +45,9 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 
+# Clock gates for every group of four or more flip-flops with one enable
+export SYNTH_SCRIPT = flow/synth_clock_gating.tcl
+
 # Floorplan
 -include $(BGS_FLOORPLAN_DIR)/floorplan.mk
 export BGS_SCAN_CHAINS = 8
@@ -74,23 +77,12 @@ export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 export ENABLE_DPO = 0
 
 # Clock tree
-# flow/clock_trunk.tcl builds the core clock's trunk at the global placement
-# and names its taps and the gated clocks. The builder then makes a tree
-# below each of those nets and for pclk, with clkbuf_16 at the root of each.
-# Its own non-default rules stay off, since repair after the tree stops on
-# them (ODB-0445).
-# One gate for the register file, one for the drain, one for each lane and
-# one for each generator; flow/clock_trunk.tcl stops on any other count.
-export BGS_CLOCK_GATE_COUNT = $(shell echo $$((6 + $(NUM_GENERATORS))))
-BGS_CLOCK_GATES = $(shell seq 0 $$(($(BGS_CLOCK_GATE_COUNT) - 1)))
-BGS_CLOCK_NETS = pclk clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 clock_tap_south \
-  $(addprefix clock_gated_,$(BGS_CLOCK_GATES))
-BGS_CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 -tree_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {$(BGS_CLOCK_BUFFERS)} -clk_nets {$(BGS_CLOCK_NETS)}
+# flow/clock_tree.tcl builds both trees from the legal placement: the core
+# clock's trunk, a tap for each of eight columns, the clock gates copied by
+# column with balance gates for the registers without an enable, and one
+# level of leaf buffers. flow/cts_setup.tcl keeps the tree builder off.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = flow/padding.tcl
+export PRE_CTS_TCL = flow/cts_setup.tcl
 export POST_CTS_TCL = flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 

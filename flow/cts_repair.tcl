@@ -5,6 +5,12 @@
 # SDC_FILE by this stage, so the path comes under its own name.
 set ::clock_tree_built 1
 read_sdc $::env(BGS_SDC_FILE)
+set_wire_rc -clock -layer met4
+
+# Delay the APB clock to the core clock's arrival
+source flow/clock_balance.tcl
+source flow/padding.tcl
+detailed_placement
 estimate_parasitics -placement
 
 # Report the tree before repair

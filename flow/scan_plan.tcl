@@ -8,7 +8,3 @@ report_dft_plan
 
 # Stitch the chains at the global placement
 source flow/scan_stitch.tcl
-
-# Build the core clock trunk at the global placement, so that legalization
-# places its buffers
-source flow/clock_trunk.tcl
