@@ -75,6 +75,7 @@ targets, and runs `signoff run --early` on it.
 | `signoff run signoff/bgs.toml` | the whole sign-off, on build/results/sky130hd/bgs/base |
 | `scripts/check_rules.py`, `scripts/check_clock.py` | rule counts and clock figures of a database (run with `openroad -python`) |
 | `scripts/scan_shift.sh`, `scripts/four_state.sh` | scan shift and four-state simulations |
+| `scripts/power_workload.sh` | power at tt by unit from the workload's gate-level activity |
 | `python3 model/check_bound.py` | the E_k bound sweep |
 | `python3 model/gen_cases.py --check` | regenerates tests/cases and compares |
 
