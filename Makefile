@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/p
 PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl \
 	flow/place_report.tcl
 
-.PHONY: macros synth floorplan place check_floorplan cts route final handoff signoff clean
+.PHONY: macros synth floorplan place check_floorplan cts route eco final handoff signoff clean
 
 macros: $(MACROS)
 
@@ -73,6 +73,17 @@ cts:
 
 route:
 	$(ORFS) do-route
+
+# Timing ECO on the routed database, one mode a session. The routed
+# database before it is kept beside it.
+eco:
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
+	for mode in func shift; do \
+		BGS_ECO_MODE=$$mode BGS_ECO_IN=$(RESULTS)/5_route.odb BGS_ECO_OUT=$(RESULTS)/5_route.odb \
+		BGS_ECO_WORK=$(WORK_HOME)/eco BGS_MACRO_LIB=$(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		BGS_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl || exit 1; \
+	done
 
 final: $(WORK_HOME)/finish/fill.json $(WORK_HOME)/finish/sky130hd.lyt
 	$(ORFS) do-finish
@@ -129,6 +140,7 @@ signoff:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) handoff
 	status=0; \

@@ -7,8 +7,10 @@ and pins against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards) and reported only
 faults that they could show with a failing case. The plan was fixed before
 the RTL was written. DR-1 to DR-12 are the findings of the first review, and
-R2-1 to R2-4 those of a second review of the plan. Any later change to the
-architecture gets the same review and adds its rows here.
+R2-1 to R2-4 those of a second review of the plan. CR-1 to CR-10 are the
+findings of the review of the clock tree built by script and of clock gating
+throughout, which changed the plan's clocking after RTL freeze. Any later
+change to the architecture gets the same review and adds its rows here.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -197,3 +199,98 @@ see the case covered.
        clear or a drain only while ``ENABLE`` is 1.
      - ``+test=control``: ``ENABLE`` cleared and set during a row, during a
        drain and during the clear after reset
+   * - CR-1
+     - serious
+     - Synthesis ties the test enable of every inferred gate low. In shift
+       mode a lane counter behind a joined gate whose enable is a pixel hit
+       from shifted data gets no clock, so its flip-flops hold and the chain
+       through them breaks.
+     - Fixed. After the floorplan, ``flow/scan_replace.tcl`` joins the test
+       enable of every clock gate to ``scan_en`` and removes the tie cells
+       left without a load. Gate copies take the original's nets.
+     - ``scripts/scan_shift.sh`` through every chain on the routed database,
+       and a query in the run record that no gate but a balance gate has a
+       tied test enable
+   * - CR-2
+     - serious
+     - The gates' loads are sized for the 150 ps clock pin slew at the
+       typical corner. At ss an ``sdlclkp_4`` reaches 150 ps at 23 fF, which
+       eight sinks over 80 um exceed, and the root net's far end sees about
+       0.3 ns.
+     - No change. The 150 ps limit is sign-off's clock pin slew at the
+       typical corner. The SDCs set no clock-path slew limit
+       (``set_max_transition -clock_path``), so no tree pin is held to
+       150 ps at ss, and every pin is held to the 1.0 ns design limit at
+       every corner. ``scripts/check_clock.py`` reports the slew at every
+       tree pin at ss, tt and ff in both modes.
+     - Sign-off's clocks and electrical checks, ``scripts/check_clock.py``
+   * - CR-3
+     - serious
+     - ``pclk`` was matched to the core clock's mean at ss within half a
+       ``clkdlybuf4s50_2`` (0.45 ns). The delay cells scale by 2.6 from ss to
+       ff and the core tree's buffers and wires by less, so at ff a
+       ``pclk`` to ``clk`` hop in shift mode misses hold by about 0.1 ns.
+     - Fixed in part. The chain now ends with ``clkbuf_2`` cells until
+       ``pclk`` is within half of one (about 0.09 ns) of the core clock's
+       mean at the register file. Misses left at ff are repaired by the
+       timing ECO in shift mode on the routed database, so a few hold buffers
+       on those paths remain possible.
+     - Sign-off's slack check, shift mode at ss and ff; ``make eco``
+   * - CR-4
+     - serious
+     - Clock nets without antenna diodes, on met3 and met4 only: a tap
+       placed under the centre of an ambient bank and fed through a channel
+       carries about 340 um of met3 to one ``clkbuf_16`` input, a ratio of
+       640 against 400.
+     - See runs/routing_rules.rst for the repair that the flow uses on the
+       clock nets, and signoff/pending for what is left.
+     - Sign-off's antenna check, and rule 1 of ``scripts/check_rules.py``
+   * - CR-5
+     - minor
+     - ``clockgate -min_net_size 4`` counts flip-flop cells. At word level a
+       32-bit register with one enable is one cell and is left ungated.
+     - No change. The pass runs after the flow's ``techmap``, on single-bit
+       flip-flops, so the threshold counts bits. The specification says so.
+     - The synthesis log, and runs/clock_gating.rst (no enable multiplexer
+       flip-flop is left in the netlist)
+   * - CR-6
+     - minor
+     - With a propagated clock, the register-to-``hist_`` path loses the
+       insertion delay from its 6.9 ns budget.
+     - No change. The port budgets count from the mean clock arrival at the
+       registers (the SDCs' ``at_mean_arrival``), so the insertion delay is
+       outside the budget.
+     - Sign-off's sdc and slack checks
+   * - CR-7
+     - minor
+     - ``buf_2`` driving two ``clkbuf_16`` inputs takes at least 0.21 ns at
+       ss, so a 0.13 ns port driver stage would be the typical corner.
+     - Checked. The stage table was timed again with the ss library alone
+       and gave 0.128 ns. The driver is the SDC's ``set_driving_cell`` with
+       no input transition.
+     - runs/clock_tree.rst
+   * - CR-8
+     - minor
+     - The 0.5 ns skew budget at placement leaves no room under the 5%
+       derates: 0.42 ns of spread becomes about 0.68 ns.
+     - The project's clock check counts derated skew (latest late minus
+       earliest early arrival). The budget at placement is therefore 0.4 ns
+       of spread.
+     - ``scripts/check_clock.py`` on the routed database
+   * - CR-9
+     - minor
+     - If the lane gate's enable followed ``ev_ready``, the history would
+       stop at t+1 after a row end with valid entries in it.
+     - No change. The lane gate's enable keeps the history and counters
+       clocked through the row end and the drain's clear, as the testbench
+       shows on the RTL and on both netlists.
+     - ``+test=forwarding`` and ``+test=workload``, sign-off's gatesim
+   * - CR-10
+     - minor
+     - The SRAM's read data is lost after the next rising edge, which no
+       timing arc models. A read register on a later gate than the macro's
+       ``clk1`` could take the next word.
+     - Measured. The run record gives each bank's ``clk1`` arrival and the
+       latest arrival at its read registers, at ss and ff.
+     - runs/clock_tree.rst
+

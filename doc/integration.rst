@@ -179,6 +179,31 @@ detector, so that the budgets above hold at the block's registers. The block
 is timed with an uncertainty of 0.4 ns for setup and 50 ps for hold, and hold
 is also checked at the fast corner.
 
+Programming
+-----------
+
+The block is configured over APB3 on ``pclk``, at the offsets and with the
+fields given in the Gelnhausen-BGS interface, section Registers. An access
+takes about six ``pclk`` cycles, since it is passed into the core clock
+domain and back. After both resets are released, program the block in this
+order:
+
+1. Read ``ID`` and check 0x4247 in bits 31:16 and the generator count in
+   bits 7:0.
+2. Poll ``STATUS`` until ``CLEAR_DONE`` is 1. The block writes zero into its
+   eight SRAMs in the 512 cycles after ``rst_n``, and accepts no event
+   before that.
+3. Write ``RECIP`` with 1 / (9 x shots x out-of-gate bins) as an unsigned
+   fraction with 32 fraction bits (specification, section Per-bin
+   probability).
+4. Write ``SHOTS`` with the shot count N of the expected background.
+5. Write 1 to ``CTRL.ENABLE``. ``ev_ready`` rises at the next row boundary.
+
+A drain samples ``RECIP`` and ``SHOTS`` at its start, so a new value takes
+effect from the next row end. ``ROW_COUNT`` counts finished drains. An access
+to an unmapped offset, or any access while the core is in reset, ends with
+``apb_pslverr``.
+
 Reset, clocking and test
 ------------------------
 

@@ -492,8 +492,11 @@ one behind ``bgs_clock_gate`` for each generator and its seed unit (open only
 during a drain), one for the drain, one for each lane's counters and
 forwarding history, and one for the register file. Synthesis gates every
 further group of four or more flip-flops that share an enable (Yosys
-``clockgate`` ahead of flip-flop mapping), so enabled registers have no
-enable multiplexers. A group under four flip-flops keeps its multiplexers,
+``clockgate`` after the generic mapping to single-bit flip-flops and ahead
+of the mapping to kit cells, so that the threshold counts bits), and enabled
+registers have no enable multiplexers. Synthesis ties the inferred gates'
+test enables low, and the flow joins them to ``scan_en`` after the
+floorplan. A group under four flip-flops keeps its multiplexers,
 since a gate would cost more than they do. A register with a synchronous
 reset that overrides its enable is not gated, because its clock must run
 whenever the reset is asserted.
@@ -602,10 +605,13 @@ runs/clock_tree.rst (slow corner, clock wires estimated on met4):
 tree is a ``clkbuf_16`` at the port, a chain of ``clkdlybuf4s50_2`` delay
 cells, one tap and its gates. In shift mode the tester drives both clock
 ports from one source, so the configuration crossings are timed as paths of
-one clock. ``flow/clock_balance.tcl`` adds delay cells ahead of the tap until
-the mean arrival of ``pclk`` at its registers is within half a cell's delay
-of the core clock's (2.86 ns against 2.73 ns with two cells on that
-placement), so that those paths need no hold buffers.
+one clock. ``flow/clock_balance.tcl`` adds ``clkdlybuf4s50_2`` cells ahead of
+the tap while ``pclk``'s mean arrival at its registers is more than one cell
+ahead of the core clock's mean arrival at the register file, then
+``clkbuf_2`` cells until it is within half of one (2.95 ns against 3.01 ns
+with one and five cells on that placement). The crossings then need few or
+no hold buffers. Cells scale differently from ss to ff, so the timing ECO
+repairs what shift mode misses at ff on the routed database.
 
 Clock nets from the port to the gate inputs route on met3 and met4 at double
 spacing (rule 1 below). The nets from the gates to the sinks are the only

@@ -106,7 +106,6 @@ proc clock_gate_copies {gate sinks} {
     set test_enable [[$gate findITerm SCE] getNet]
     [$gate findITerm GCLK] disconnect
     [$gate findITerm CLK] disconnect
-    $gate swapMaster [clock_master sdlclkp_4]
   }
   set copies {}
   foreach group [clock_split $sinks $::clock_leaf_sinks [expr {$::clock_leaf_span * $units}]] {
@@ -115,19 +114,21 @@ proc clock_gate_copies {gate sinks} {
     set output [clock_net clock_gated_$index]
     set x [clock_mean $group 1]
     set y [clock_mean $group 2]
+    set size sdlclkp_4
     if {$gate eq "NULL"} {
       set tie [clock_cell conb_1 clock_balance_tie_$index [expr {$x + 4000}] $y {}]
       set high [odb::dbNet_create [ord::get_db_block] clock_balance_high_$index]
       set low [odb::dbNet_create [ord::get_db_block] clock_balance_low_$index]
       [$tie findITerm HI] connect $high
       [$tie findITerm LO] connect $low
-      set inst [clock_cell sdlclkp_4 clock_balance_gate_$index $x $y [list GATE $high SCE $low GCLK $output]]
+      set inst [clock_cell $size clock_balance_gate_$index $x $y [list GATE $high SCE $low GCLK $output]]
     } elseif {[llength $copies] == 0} {
       set inst $gate
+      $inst swapMaster [clock_master $size]
       [$inst findITerm GCLK] connect $output
       $inst setLocation [expr {int($x)}] [expr {int($y)}]
     } else {
-      set inst [clock_cell sdlclkp_4 clock_gate_$index $x $y [list GATE $enable SCE $test_enable GCLK $output]]
+      set inst [clock_cell $size clock_gate_$index $x $y [list GATE $enable SCE $test_enable GCLK $output]]
     }
     foreach item $group {
       set iterm [lindex $item 0]

@@ -12,6 +12,11 @@ SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # Outline
 UTILIZATION = 0.45
 ASPECT = 1.5
+
+# Core outline fixed at RTL freeze, from 45% of the netlist of that commit.
+# Later synthesis changes (clock gates) keep it, and the utilization is
+# reported against it.
+FROZEN_CORE = (2917.32, 1944.80)
 DIE_MARGIN_X = 10.12
 DIE_MARGIN_Y = 10.88
 
@@ -193,6 +198,10 @@ def main():
         core_width = snap(floor + SITE_WIDTH / 2, SITE_WIDTH)
         core_height = snap(core_width / ASPECT, ROW_HEIGHT)
         end_row = (core_width - 4 * macro_width - 3 * channel) / 2
+    say(f"core at 45%: {core_width:.2f} x {core_height:.2f} um; outline fixed at RTL freeze: "
+        f"{FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um")
+    core_width, core_height = FROZEN_CORE
+    end_row = (core_width - 4 * macro_width - 3 * channel) / 2
     utilization = (area + macro_area) / (core_width * core_height)
 
     core_x0, core_y0 = DIE_MARGIN_X, DIE_MARGIN_Y

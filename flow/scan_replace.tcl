@@ -47,3 +47,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan enables joined to scan_en: $enables"
+
+# Join the test enables of the clock gates that synthesis inferred, which it
+# ties low, to scan_en, so that every gated flip-flop shifts
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SCE]
+  set tie_net [$iterm getNet]
+  if {$tie_net eq $scan_enable} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $scan_enable
+  incr gates
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1
+      && [string match *conb_1 [[[[lindex [$tie_net getITerms] 0] getInst] getMaster] getName]]} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+    if {[[$tie findITerm HI] getNet] eq "NULL" && [[$tie findITerm LO] getNet] eq "NULL"} {
+      odb::dbInst_destroy $tie
+    }
+  }
+}
+puts "Clock gate test enables joined to scan_en: $gates"

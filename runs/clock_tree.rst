@@ -1,0 +1,106 @@
+Clock tree built by script
+==========================
+
+The second pass missed the clock targets with a trunk and the tree builder
+below it: 4.171 ns of insertion and 1.898 ns of skew at ss, because each gated
+branch was three buffer levels deep and the ungated sinks sat on chains of
+delay buffers (runs/cts_base.rst). The tree is now built by
+``flow/clock_tree.tcl`` from the legal placement, with every sink on a clock
+gate and the gates as the leaves. Synthesis gates every enabled register
+group (runs/clock_gating.rst), which gives 122 gates; 95 of them sat below
+a unit gate and are joined to the root clock with the AND of both enables,
+and the drain's unit gate is then left without a load and removed.
+
+The trials below were timed on the placement of commit 94a86e0's netlist
+(34,693 cells), in one openroad session with the ss and ff libraries, the
+flow SDC with propagated clocks, and the placement's wire estimate with
+clock wires on met4 (``set_wire_rc -clock -layer met4``; the platform's
+default of met5 has a ninth of the resistance). Arrivals are the late ones
+at ss, with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Stages above the gates
+     - Sinks a gate
+     - Insertion (ns)
+     - Spread (ns)
+     - Cause of the spread or delay
+   * - 1
+     - root 2, west 2, centre 4, one ``clkbuf_16`` a column; gate, then a
+       leaf ``clkbuf_8``
+     - 16 a leaf
+     - up to 5.04
+     - 2.4
+     - column 3's tap drove 87 gates (1.48 ns input slew at the gates)
+   * - 2
+     - root 4, centre 4, two ``clkbuf_16`` a column, taps of 10 gates;
+       gate, leaf
+     - 12 a leaf
+     - 2.56 to 3.56
+     - 1.00
+     - the gates of the SRAM pins were placed at the macros' centres
+   * - 3
+     - as 2, with sinks at their pins and the leaves removed, so that the
+       gates drive the sinks
+     - 12
+     - 2.56 to 3.19
+     - 0.63
+     - column drivers on the band reach the south band's taps over 1 mm
+   * - 4
+     - as 3, regions of 12 taps with their own drivers, and quadrants
+     - 12
+     - 2.84 to 3.40
+     - 0.55
+     - one stage more, and 28 region drivers spread over the die
+   * - 5
+     - root 2, centre 8, two ``clkbuf_16`` on the band for every eight taps
+       of a column within 900 um, taps of 10 gates within 300 um
+     - 12 within 100 um
+     - 2.68 to 3.07
+     - 0.39
+     - clock pin slew 174 ps at tt, over the 150 ps limit
+   * - 6 (built)
+     - as 5
+     - 8 within 80 um
+     - 2.67 to 3.09
+     - 0.42
+     - slew 130 ps at tt
+   * - 7
+     - as 6, taps sized down where their gates were early
+     - 8
+     - up to 3.25
+     - 0.43
+     - did not converge: a smaller tap overtook the latest, and went back
+   * - 8
+     - as 6, gates sized to their loads (``sdlclkp_1`` for two sinks,
+       ``_2`` for four)
+     - 8
+     - 2.63 to 3.09
+     - 0.45
+     - slew 292 ps at tt
+
+Trial 6 is built. Its stages, from the stage report of that placement:
+
+.. code-block:: text
+
+   port driver out / root in    arrival 0.128           slew max 0.165
+   root out                     arrival 0.604           slew max 0.341
+   centre out                   arrival 1.316           slew max 0.182
+   column out                   arrival 2.066 .. 2.196  slew max 0.222
+   tap out                      arrival 2.333 .. 2.677  slew max 0.166
+   gate out                     arrival 2.672 .. 3.088  slew max 0.204
+   register clock pins     3627 arrival 2.672 .. 3.089  slew max 0.216
+   sram clock pins           16 arrival 2.716 .. 2.965  slew max 0.216
+
+The project's clock check counts skew as the latest late arrival minus the
+earliest early one, so the 5% derates add about 0.27 ns to the spread of
+0.42 ns. The flow's own report of the clock tree stage read 2.41 to 3.09 ns,
+0.68 ns of derated skew, against the 0.7 ns limit.
+
+The APB clock's chain was first one ``clkdlybuf4s50_2`` for each 0.9 ns of
+gap to the core clock's mean, which left ``pclk`` up to half a cell (0.45 ns)
+away. It now takes coarse cells while the gap is over one, then ``clkbuf_2``
+cells until it is under half of one, against the mean arrival at the register
+file: one coarse and five fine cells left 2.95 ns against 3.01 ns.
