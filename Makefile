@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/p
 PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl \
 	flow/place_report.tcl
 
-.PHONY: macros synth floorplan place check_floorplan cts route eco final handoff signoff clean
+.PHONY: macros synth floorplan place check_floorplan cts route final handoff signoff clean
 
 macros: $(MACROS)
 
@@ -70,20 +70,11 @@ check_floorplan: $(RESULTS)/3_place.odb
 # database of the stage before, whatever its age.
 cts:
 	$(ORFS) do-cts
+	BGS_CTS_ODB=$(RESULTS)/4_cts.odb BGS_MACRO_LIB=$(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/shift_hold.tcl
 
 route:
 	$(ORFS) do-route
-
-# Timing ECO on the routed database, one mode a session. The routed
-# database before it is kept beside it.
-eco:
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
-	for mode in func shift; do \
-		BGS_ECO_MODE=$$mode BGS_ECO_IN=$(RESULTS)/5_route.odb BGS_ECO_OUT=$(RESULTS)/5_route.odb \
-		BGS_ECO_WORK=$(WORK_HOME)/eco BGS_MACRO_LIB=$(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
-		BGS_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl || exit 1; \
-	done
 
 final: $(WORK_HOME)/finish/fill.json $(WORK_HOME)/finish/sky130hd.lyt
 	$(ORFS) do-finish
@@ -135,25 +126,33 @@ handoff:
 
 # Everything from a clean checkout: the layout, the hand-off, the sign-off
 # command and the project's own checks. Every check runs even when one before
-# it fails, and the target fails if any did.
+# it fails, and the target fails if any did. The sign-off command runs beside
+# the project's checks, with its log in the reports folder; SIGNOFF_ARGS
+# passes options such as --record.
 signoff:
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
-	$(MAKE) eco
 	$(MAKE) final
 	$(MAKE) handoff
+	mkdir -p $(WORK_HOME)/reports
 	status=0; \
-	signoff run signoff/bgs.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/bgs.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(WORK_HOME)/reports/signoff.log 2>&1 & \
+	signoff_job=$$!; \
 	openroad -no_init -no_splash -exit -python scripts/check_rules.py --odb $(RESULTS)/6_final.odb \
 		--report $(HANDOFF)/bgs_rules.rpt || status=1; \
 	openroad -no_init -no_splash -exit -python scripts/check_clock.py --odb $(RESULTS)/6_final.odb \
 		--spef slow=$(HANDOFF)/bgs_ss_100C_1v60.spef typical=$(HANDOFF)/bgs_tt_025C_1v80.spef fast=$(HANDOFF)/bgs_ff_n40C_1v95.spef \
 		--report $(WORK_HOME)/reports/clock_check.rpt || status=1; \
+	openroad -no_init -no_splash -exit -python scripts/clock_gating.py --odb $(RESULTS)/6_final.odb \
+		--report $(WORK_HOME)/reports/clock_gating.rpt || status=1; \
 	bash scripts/scan_shift.sh --odb $(RESULTS)/6_final.odb || status=1; \
 	bash scripts/four_state.sh --netlist $(RESULTS)/6_final.v || status=1; \
 	bash scripts/bench_generators.sh --generators 4 || status=1; \
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) || status=1; \
+	wait $$signoff_job || status=1; \
+	tail -5 $(WORK_HOME)/reports/signoff.log; \
+	bash scripts/power_workload.sh --results $(RESULTS) --out $(WORK_HOME)/power || status=1; \
 	exit $$status
 
 # Any flow step by its own target, for example orfs-do-3_5_place_dp to

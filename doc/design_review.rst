@@ -232,10 +232,11 @@ see the case covered.
        ``pclk`` to ``clk`` hop in shift mode misses hold by about 0.1 ns.
      - Fixed in part. The chain now ends with ``clkbuf_2`` cells until
        ``pclk`` is within half of one (about 0.09 ns) of the core clock's
-       mean at the register file. Misses left at ff are repaired by the
-       timing ECO in shift mode on the routed database, so a few hold buffers
-       on those paths remain possible.
-     - Sign-off's slack check, shift mode at ss and ff; ``make eco``
+       mean at the register file. What shift mode still misses at ff is
+       repaired after the clock tree in a session with the shift
+       constraints (``flow/shift_hold.tcl``), so a few hold buffers on those
+       paths remain possible.
+     - Sign-off's slack check, shift mode at ss and ff
    * - CR-4
      - serious
      - Clock nets without antenna diodes, on met3 and met4 only: a tap

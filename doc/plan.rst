@@ -610,8 +610,9 @@ the tap while ``pclk``'s mean arrival at its registers is more than one cell
 ahead of the core clock's mean arrival at the register file, then
 ``clkbuf_2`` cells until it is within half of one (2.95 ns against 3.01 ns
 with one and five cells on that placement). The crossings then need few or
-no hold buffers. Cells scale differently from ss to ff, so the timing ECO
-repairs what shift mode misses at ff on the routed database.
+no hold buffers. Cells scale differently from ss to ff, so a hold repair in
+shift mode follows the flow's own repair after the clock tree
+(``flow/shift_hold.tcl``).
 
 Clock nets from the port to the gate inputs route on met3 and met4 at double
 spacing (rule 1 below). The nets from the gates to the sinks are the only

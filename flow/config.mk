@@ -66,6 +66,12 @@ export MAX_ROUTING_LAYER = met4
 # The routability mode counts the tiles over the banks as overflowed, so it
 # stalls near their share of the core and only inflates cells. It is off.
 export PLACE_DENSITY = 0.60
+
+# Repair slews and loads with a margin where wires are still estimated. The
+# third pass, repaired with none, had 446 slew misses on its routed wires,
+# the banks' din0 pins up to 1.246 ns against 1.0 ns.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = flow/padding.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_plan.tcl
@@ -87,8 +93,12 @@ export POST_CTS_TCL = flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global route
+# flow/global_route_setup.tcl buffers signal nets longer than
+# BGS_MAX_WIRE_LENGTH (um) and gives the clock nets above the last buffer
+# level their layers and spacing (flow/clock_routing.tcl)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_setup.tcl
+export BGS_MAX_WIRE_LENGTH = 800
 # flow/antenna_repair.tcl replaces the flow's own antenna repair, at the
 # start of detailed routing
 export POST_GLOBAL_ROUTE_TCL = flow/antenna_check.tcl
@@ -96,8 +106,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed route
 # Stop at the 20th iteration, converged or not. The antennas left after
-# detailed routing are counted, not repaired, since each repair round costs
-# another routing pass.
+# detailed routing are counted, not repaired: the repair's incremental route
+# stopped on a clock net with a heap underflow (GRT-0183) in this flow.
 export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -25,8 +25,8 @@ CHANNELS = (60.0, 50.0)
 END_ROW_MIN = 14.0
 NORTH_CHANNEL = 70.0
 MIDDLE_BAND = 650.0
-TOP_EDGE_GRID = 6.9
-TOP_EDGE_OFFSET = 0.8
+GCELL = 6.9
+PIN_MARGIN = 0.1
 MACRO_HALO = 2.0
 
 # Kit grid
@@ -211,13 +211,31 @@ def main():
     say(f"starting utilization {100 * utilization:.1f}% (cells and macros over the core)")
     say(f"channels {channel:.0f} um, end rows {end_row:.2f} um")
 
-    # Bank rows, top edges about 0.8 um above the 6.9 um grid
-    top_h = snap(core_y1 - NORTH_CHANNEL, TOP_EDGE_GRID, TOP_EDGE_OFFSET)
+    # Bank rows, centred on the global routing grid
+    # The router gives no vertical capacity across a bank's edge, and a bank
+    # pin that reaches past the boundary of the routing cell that the edge cuts
+    # overflowed there. A bank spans whole routing cells and a remainder, so
+    # half the remainder on each side keeps the pins of both edges inside the
+    # cells that the edges cut.
+    boxes = pin_boxes(sram, units)
+    depths = []
+    for shapes in boxes.values():
+        layer, x1, y1, x2, y2 = shapes[0]
+        if y1 <= 0.0:
+            depths.append(y2)
+        elif y2 >= macro_height:
+            depths.append(macro_height - y1)
+    pin_depth = max(depths)
+    edge_offset = grid((macro_height % GCELL) / 2)
+    if edge_offset - pin_depth < PIN_MARGIN:
+        fail(f"bank pins reach {pin_depth:.2f} um in, beyond the {edge_offset:.2f} um that the "
+             f"bank overhangs each {GCELL} um routing cell boundary")
+    top_h = snap(core_y1 - NORTH_CHANNEL, GCELL, edge_offset)
     y_h = grid(top_h - macro_height)
     if core_y1 - top_h < END_ROW_MIN:
         y_h = grid(core_y1 - macro_height)
         say("north channel under 14 um: histogram row flush with the core's north edge")
-    top_a = snap(y_h - MIDDLE_BAND, TOP_EDGE_GRID, TOP_EDGE_OFFSET)
+    top_a = snap(y_h - MIDDLE_BAND, GCELL, edge_offset)
     y_a = grid(top_a - macro_height)
     if y_a - core_y0 < END_ROW_MIN:
         y_a = core_y0
@@ -226,20 +244,20 @@ def main():
         f"{y_h - y_a - macro_height:.2f} um, south band {y_a - core_y0:.2f} um")
     for label, y in (("H", y_h), ("A", y_a)):
         top = y + macro_height
-        off = (top - TOP_EDGE_OFFSET + TOP_EDGE_GRID / 2) % TOP_EDGE_GRID - TOP_EDGE_GRID / 2
-        say(f"{label} row top edge {top:.3f} um, {off:+.3f} um from {TOP_EDGE_OFFSET} um above "
-            f"a multiple of {TOP_EDGE_GRID} um")
+        above = top - math.floor(top / GCELL + 1e-9) * GCELL
+        below = math.ceil(y / GCELL - 1e-9) * GCELL - y
+        say(f"{label} row top edge {top:.3f} um, {above:.3f} um above a routing cell boundary; bottom edge "
+            f"{y:.3f} um, {below:.3f} um below one; pins reach {pin_depth:.2f} um into the bank")
 
     # Row cut above and below the banks, to the global routing grid
     edge_gaps = []
     for y in (y_h, y_a):
-        edge_gaps.append(math.ceil((y + macro_height) / TOP_EDGE_GRID) * TOP_EDGE_GRID - (y + macro_height))
-        edge_gaps.append(y - math.floor(y / TOP_EDGE_GRID) * TOP_EDGE_GRID)
+        edge_gaps.append(math.ceil((y + macro_height) / GCELL) * GCELL - (y + macro_height))
+        edge_gaps.append(y - math.floor(y / GCELL) * GCELL)
     halo_y = max([MACRO_HALO] + edge_gaps)
     say(f"rows cut {halo_y:.2f} um above and below the banks")
 
     # Check that the orientations turn the read port to the middle band
-    boxes = pin_boxes(sram, units)
     for row, orientation, wanted in (("H", "MX", "south"), ("A", "R0", "north")):
         read = sorted({facing(edge_of(boxes[n][0], macro_width, macro_height), orientation)
                        for n in boxes if READ_PINS.match(n)})

@@ -28,6 +28,68 @@ define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -offset $met4_offset
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+
+# Give each end row beside the bank rows the net that the straps miss there
+# An end row is narrower than the strap pitch, so the periodic straps leave
+# one net out of it, and pdngen's channel repair then adds that net's strap
+# centred in the row, on a reserved track. The missing strap is added here
+# instead, on the nearest free position between reserved tracks.
+set bank_halo 2.0
+set bank_x0 {}
+set bank_x1 {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend bank_x0 [expr {[[$inst getBBox] xMin] / double($units)}]
+    lappend bank_x1 [expr {[[$inst getBBox] xMax] / double($units)}]
+  }
+}
+set core_x1 [expr {[[[ord::get_db_block] getCoreArea] xMax] / double($units)}]
+set end_rows [list \
+  west $core_x [expr {[tcl::mathfunc::min {*}$bank_x0] - $bank_halo}] \
+  east [expr {[tcl::mathfunc::max {*}$bank_x1] + $bank_halo}] $core_x1]
+set half [expr {$met4_width / 2}]
+foreach {side x0 x1} $end_rows {
+  set slots {}
+  for {set k [expr {int(ceil(($x0 + $half - $met4_centre) / $reserved_pitch))}]} \
+      {$met4_centre + $k * $reserved_pitch + $half <= $x1} {incr k} {
+    lappend slots [expr {$met4_centre + $k * $reserved_pitch}]
+  }
+  set taken {}
+  foreach net {VSS VDD} shift [list 0 [expr {$met4_pitch / 2}]] {
+    foreach x $slots {
+      set phase [expr {fmod($x - $core_x - $met4_offset - $shift + 100 * $met4_pitch, $met4_pitch)}]
+      if {abs($phase) < 0.01 || abs($phase - $met4_pitch) < 0.01} {
+        dict set taken $net $x
+      }
+    }
+  }
+  foreach net {VSS VDD} {
+    if {[dict exists $taken $net]} {
+      continue
+    }
+    set best {}
+    foreach x $slots {
+      set clear 1
+      dict for {other used} $taken {
+        if {abs($x - $used) < $reserved_pitch - 0.01} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set best $x
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "no free met4 strap position for $net in the $side end row ($x0 to $x1 um)"
+    }
+    dict set taken $net $best
+    puts "met4 end-row strap: $net at x = [format %.2f $best] um in the $side end row"
+    add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch \
+      -offset [expr {$best - $core_x}] -number_of_straps 1 -nets $net
+  }
+}
+
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

@@ -1,6 +1,7 @@
 # Floorplan and scan check of the placed design
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -21,7 +22,7 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 GAP_MIN = 14.0
 CORNER_REACH = 100.0
-TOP_EDGE_GRID, TOP_EDGE_OFFSET, TOP_EDGE_TOLERANCE = 6.9, 0.8, 0.1
+GCELL, PIN_MARGIN = 6.9, 0.1
 RESERVED_PITCH, RESERVED_OFFSET = 3.68, 0.46
 SETTINGS = ["MAX_ROUTING_LAYER", "PRE_GLOBAL_PLACE_TCL", "PRE_DETAIL_PLACE_TCL", "PRE_CTS_TCL",
             "PRE_GLOBAL_ROUTE_TCL", "POST_FLOORPLAN_TCL", "POST_GLOBAL_PLACE_TCL", "BGS_SCAN_CHAINS",
@@ -179,13 +180,31 @@ def main():
     for name, gap in gaps.items():
         check(name, abs(gap) < 0.01 or gap >= GAP_MIN, f"{gap:.2f} um (flush or at least {GAP_MIN:.0f} um)")
 
-    # Bank top edges about 0.8 um above the 6.9 um grid, unless the row is flush
+    # Bank edges against the global routing grid, unless the row is flush
+    # The router gives no vertical capacity across a bank's edge, so the pins
+    # on each edge must lie inside the routing cell that the edge cuts, with
+    # a margin. The 0.8 um top-edge offset of earlier floorplans left the
+    # histogram banks' write pins 0.26 um across the boundary, and global
+    # routing overflowed there.
+    height = um(sram.getHeight())
+    depth = 0.0
+    for mterm in sram.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.yMin() <= 0:
+                    depth = max(depth, um(box.yMax()))
+                elif box.yMax() >= sram.getHeight():
+                    depth = max(depth, height - um(box.yMin()))
     for row, boxes in (("histogram", north), ("ambient", south)):
-        top = um(boxes[0].yMax())
-        off = (top - TOP_EDGE_OFFSET + TOP_EDGE_GRID / 2) % TOP_EDGE_GRID - TOP_EDGE_GRID / 2
+        top, bottom = um(boxes[0].yMax()), um(boxes[0].yMin())
+        above = top - math.floor(top / GCELL + 1e-9) * GCELL
+        below = math.ceil(bottom / GCELL - 1e-9) * GCELL - bottom
         flush = boxes[0].yMax() == core.yMax() or boxes[0].yMin() == core.yMin()
-        check(f"{row} row top edge", abs(off) <= TOP_EDGE_TOLERANCE or flush,
-              f"{top:.3f} um, {off:+.3f} um from {TOP_EDGE_OFFSET} um above a multiple of {TOP_EDGE_GRID} um")
+        check(f"{row} row edges", flush or min(above, below) >= depth + PIN_MARGIN,
+              f"top {top:.3f} um, {above:.3f} um above a {GCELL} um routing cell boundary; bottom {bottom:.3f} um, "
+              f"{below:.3f} um below one; pins reach {depth:.2f} um in, so each needs {depth + PIN_MARGIN:.2f} um")
 
     # Soft blockages over the channels between banks
     blockages = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
