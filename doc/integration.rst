@@ -132,7 +132,9 @@ on a multiple of 0.92 um, so that its met4 grid falls on the chip's.
 
 The reservation holds everywhere in the outline outside the macro
 footprints and a 2 um pin-access band along the north and south edges of each
-macro. A macro obstructs met4 over its whole footprint, so a chip route on a
+macro. The band is this block's proposal, and you must accept it for the
+chip: no macro offset keeps all of a macro's used met4 pins off the reserved
+tracks. A macro obstructs met4 over its whole footprint, so a chip route on a
 reserved track ends at the macro's edge in any case. Inside a band the block
 reaches some macro pins with met4 stubs on reserved tracks, which drop to met3
 there. The rule-check report lists these stubs by pin. Only a reserved track
@@ -170,12 +172,35 @@ specification, section Timing budget.
      - 20 ns
      - 20 ns
 
-The ``clk`` tree presents an insertion delay of at most 3.5 ns from the
-``clk`` pin to every register and macro clock pin, with skew of at most
-0.7 ns, at every corner. The measured figures are in the clock report of the
-routed database and in the Liberty views. Your chip clock tree must balance
-this insertion delay against the registers of the readout and the peak
-detector, so that the budgets above hold at the block's registers. The block
+The specification allows the ``clk`` tree an insertion delay of at most
+3.5 ns from the ``clk`` pin to every register and macro clock pin, with skew
+of at most 0.7 ns, at every corner. Release 1.0 measures, with the 5% derates
+and extracted parasitics (scripts/check_clock.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest arrival (late)
+     - Skew, derated
+     - Skew of late arrivals
+   * - ``ss_100C_1v60``
+     - 3.625 ns (over the limit)
+     - 1.239 ns (over the limit)
+     - 0.858 ns
+   * - ``tt_025C_1v80``
+     - 1.995 ns
+     - 0.718 ns (over the limit)
+     - 0.498 ns
+   * - ``ff_n40C_1v95``
+     - 1.347 ns
+     - 0.567 ns
+     - 0.414 ns
+
+The mean arrival at the registers of each corner is in the header of its
+Liberty view. Your chip clock tree must balance this insertion delay against
+the registers of the readout and the peak detector, so that the budgets
+above hold at the block's registers. The block
 is timed with an uncertainty of 0.4 ns for setup and 50 ps for hold, and hold
 is also checked at the fast corner.
 
@@ -242,3 +267,26 @@ lengths are in the flow's scan report. The chain that passes between ``pclk``
 and ``clk`` flip-flops has a lockup latch there. ``scan_en`` holds every clock
 gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
 ``rst_n`` and ``presetn`` high while shifting to avoid resetting the chains.
+
+Open items at release 1.0
+-------------------------
+
+The block is not signed off. These misses stand at release 1.0, each with its
+figure and cause in the repository's pending list:
+
+- The clock insertion delay and skew at ss, and the skew at tt (table above).
+- Manufacturability rule 1: the clock nets above the gates leave met3 and
+  met4 for short pin-access wires on met1 and met2 (5,691 counts). Rules 2,
+  3 and 4 hold.
+- 80 nets over the antenna ratio after detailed routing.
+- 204 pins over the 1.0 ns slew limit and 10 over their capacitance limit at
+  ss.
+- One shift-mode hold path (the held APB write data into ``RECIP``) 30 ps
+  short at tt and 24 ps at ff.
+- Two met4 spacing violations at the north edge of lane 2's bank.
+
+Every figure that passes through an SRAM rests on its typical-only Liberty
+view, and is an estimate at the slow and fast corners. That includes the
+macros' clock pins in the insertion delay, the read paths, and the macros'
+share of power and drop.
+

@@ -115,3 +115,44 @@ not yet committed.
      - 0
      - 332,583
      - route_base.rst
+   * - data-flow regions, bank rows on the routing grid, end-row straps
+     - working tree, on the netlist of 1e2ad09
+     - placement, global route
+     - -0.00 placed; -1.67 on global routes
+     - -305.9 on global routes
+     - +0.11 placed
+     - 0, no allowance
+     - -
+     - not kept
+     - placement_dataflow.rst
+   * - clock routing rule, antenna repair, on the second pass's tree
+     - working tree
+     - detailed route
+     - -0.064 at global route
+     - -42.3
+     - n/a
+     - 29
+     - 0
+     - not kept
+     - routing_rules.rst
+   * - clock gating, tree built by script (pass 3)
+     - 94a86e0
+     - GDS
+     - +0.20 after the tree (estimate); not judged routed
+     - 0
+     - +0.15 after the tree (estimate); shift -0.017 routed
+     - 0
+     - 0
+     - not kept
+     - clock_tree.rst, clock_gating.rst, route_pass3.rst
+   * - release 1.0 (pass 4), clean checkout
+     - 3cd75a6
+     - GDS, sign-off
+     - +0.309
+     - 0
+     - +0.012 func; shift -0.030 at tt
+     - 0
+     - 2
+     - 332,484
+     - release_1_0.rst, power_workload.rst
+

@@ -81,7 +81,7 @@ at ss, with the 5% derate.
      - 0.45
      - slew 292 ps at tt
 
-Trial 6 is built. Its stages, from the stage report of that placement:
+Trial 6 is built, and is the tree of release 1.0. Its stages, from the stage report of that placement:
 
 .. code-block:: text
 
@@ -104,3 +104,54 @@ gap to the core clock's mean, which left ``pclk`` up to half a cell (0.45 ns)
 away. It now takes coarse cells while the gap is over one, then ``clkbuf_2``
 cells until it is under half of one, against the mean arrival at the register
 file: one coarse and five fine cells left 2.95 ns against 3.01 ns.
+
+Routed, the built tree missed both limits (runs/route_pass3.rst,
+runs/release_1_0.rst): 3.625 ns and 1.239 ns at ss on the release run. Timing
+charges each of the centre stage's eight parallel ``clkbuf_16`` with the whole
+net, 1.0 pF of routed wire and 78 column-driver inputs, and the column drivers
+at the far ends of the band see 1.7 ns of slew. Trunks with one driver a net
+were then timed on the release run's placement, in the same way as the
+trials above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Trunk above the column drivers
+     - Insertion (ns)
+     - Spread (ns)
+     - Cause
+   * - 9
+     - one ``clkbuf_16`` at the port; eleven at the band's centre, each
+       with six column drivers on a net of its own
+     - 2.34 to 3.18
+     - 0.84
+     - the far groups' nets are 1.4 mm longer than the near ones
+   * - 10
+     - as 9, with a binary tree of ``clkbuf_16`` at the centres of the
+       halves, quarters and eighths of the band
+     - 3.57 to 4.15
+     - 0.58
+     - three more stages of about 0.7 ns each at ss
+   * - 11
+     - one ``clkbuf_16`` at the port whose net runs along the band, and a
+       ``clkbuf_16`` at the centre of each group of six column drivers
+     - 2.57 to 3.08
+     - 0.51
+     - the root's net carries 0.96 ns of slew at its far end
+   * - 12
+     - as 11, with a root for each half of the band
+     - 2.31 to 3.08
+     - 0.77
+     - the east root's net is longer than the west one's
+   * - 13
+     - as 11, with a ``clkbuf_16`` at the band's centre that drives the
+       band
+     - 3.13 to 3.71
+     - 0.58
+     - one stage more, and 1.0 ns in that stage
+
+None of them was better than the built tree by enough to be routed in the
+time left, so release 1.0 keeps trial 6, and the clock targets stand as
+misses in signoff/pending.
+
