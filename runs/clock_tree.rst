@@ -155,3 +155,60 @@ None of them was better than the built tree by enough to be routed in the
 time left, so release 1.0 keeps trial 6, and the clock targets stand as
 misses in signoff/pending.
 
+
+SRAM read clock against the read registers
+------------------------------------------
+
+Each bank's read data is taken by registers on other gates than the bank's
+``clk1``, so their clock can arrive later than the macro's (design review
+CR-10). On the release run, with the handoff's extracted parasitics and the
+functional constraints, the rising arrival at ``clk1`` and at the clock pins
+of the registers reached from bits 0, 5, 10, 15, 16, 21, 26 and 31 of
+``dout1`` through at most three cells were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - ``clk1`` at ss (ns)
+     - Read registers at ss (ns)
+     - ``clk1`` at ff (ns)
+     - Read registers at ff (ns)
+   * - lane 0
+     - 3.428
+     - 3.227 to 3.454
+     - 1.205
+     - 1.132 to 1.222
+   * - lane 1
+     - 3.019
+     - 3.311 to 3.459
+     - 1.023
+     - 1.154 to 1.209
+   * - lane 2
+     - 3.204
+     - 3.125 to 3.246
+     - 1.086
+     - 1.049 to 1.105
+   * - lane 3
+     - 3.165
+     - 3.186 to 3.306
+     - 1.089
+     - 1.095 to 1.131
+   * - ambient 1
+     - 3.547
+     - 3.578 to 3.587
+     - 1.222
+     - 1.235 to 1.240
+   * - ambient 2
+     - 3.072
+     - 3.084 to 3.144
+     - 1.032
+     - 1.019 to 1.044
+
+The read registers of ambient banks 0 and 3 sit behind more than three cells
+and were not traced. The latest read register follows its bank's ``clk1`` by
+up to 0.44 ns at ss (lane 1) and 0.19 ns at ff. The macro's Liberty gives its
+read data after the falling edge, so timing sees half a cycle of hold here,
+and the project's SRAM model holds the data until 1 ns after the next rising
+edge; a macro that changed its outputs sooner after the rising edge than the
+0.44 ns would be missed by every check that the project runs.
