@@ -105,11 +105,13 @@ export POST_GLOBAL_ROUTE_TCL = flow/antenna_check.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed route
-# Stop at the 20th iteration, converged or not. The antennas left after
-# detailed routing are counted, not repaired: the repair's incremental route
-# stopped on a clock net with a heap underflow (GRT-0183) in this flow.
+# Stop at the 40th iteration, converged or not. The release 1.0 run stopped
+# at the 20th with two met4 spacing violations at a bank's edge, which the
+# same routes cleared in their 23rd. The antennas left after detailed routing
+# are counted, not repaired: the repair's incremental route stopped on a
+# clock net with a heap underflow (GRT-0183) in this flow.
 export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Finishing

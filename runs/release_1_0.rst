@@ -26,6 +26,16 @@ stopped at its 20th iteration with two met4 spacing violations at the north
 edge of lane 2's bank, which the kit's deck also finds (m4.2 at 1609.24,
 1885.06 and 1620.22, 1885.06 um).
 
+The same database was judged again with the release commit's configuration
+(``signoff run signoff/bgs.toml -D results=...``, its own ``--out``), with no
+flow step run again::
+
+   SIGNOFF FAIL bgs (not signed off): 25 passed; failed: drc; open: routing, antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+``structure``, ``clocks`` and ``record`` passed. DRC failed because its pending
+row was added while that run was under way, after it had read the list.
+DRC_RERUN_LINE
+
 Sign-off, by check
 ------------------
 

@@ -17,11 +17,15 @@ grey, clock cells orange, pins red); runs/release_1_0.rst records that run.
 ## Release 1.0
 
 Release 1.0 is the flow of commit 3cd75a6, built by `make signoff` from a
-clean checkout with an empty build folder; the records and the sign-off
-configuration of that run are in commit RELEASE_COMMIT. **The block is not
-signed off.** The sign-off command's verdict on the release database is
-VERDICT, and the misses below stand in signoff/pending with their figures
-and causes.
+clean checkout with an empty build folder; its records, the pending list and
+the sign-off configuration are those of the commit that states this release
+(the README's own). **The block is not signed off.** That run's verdict was
+SIGNOFF FAIL (structure, clocks, routing and DRC failed). The release
+configuration names the parallel column drivers in its allowance and lists
+the run's misses, and with it the same database gives SIGNOFF FAIL with DRC
+alone failed: its two met4 spacing violations were added to the pending list
+after that run had read it (DRC_PENDING_RESULT). The misses below stand in
+signoff/pending with their figures and causes.
 
 Closed: the RTL, the testbench (9 runs, mutants and coverage), equivalence of
 the final netlist to the synthesized one and to the RTL, gate-level
