@@ -34,7 +34,6 @@ flow step run again::
 
 ``structure``, ``clocks`` and ``record`` passed. DRC failed because its pending
 row was added while that run was under way, after it had read the list.
-DRC_RERUN_LINE
 
 Sign-off, by check
 ------------------
