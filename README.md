@@ -24,7 +24,7 @@ SIGNOFF FAIL (structure, clocks, routing and DRC failed). The release
 configuration names the parallel column drivers in its allowance and lists
 the run's misses, and with it the same database gives SIGNOFF FAIL with DRC
 alone failed: its two met4 spacing violations were added to the pending list
-after that run had read it (DRC_PENDING_RESULT). The misses below stand in
+after that run had read it. The misses below stand in
 signoff/pending with their figures and causes.
 
 Closed: the RTL, the testbench (9 runs, mutants and coverage), equivalence of
