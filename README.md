@@ -25,7 +25,10 @@ configuration names the parallel column drivers in its allowance and lists
 the run's misses, and with it the same database gives SIGNOFF FAIL with DRC
 alone failed: its two met4 spacing violations were added to the pending list
 after that run had read it. The misses below stand in
-signoff/pending with their figures and causes.
+signoff/pending with their figures and causes. Since that run, commit
+824d264 lets detailed routing run to its 40th iteration, which on the same
+routes cleared the two spacing violations in the 23rd; no clean-checkout run
+of that flow is recorded yet.
 
 Closed: the RTL, the testbench (9 runs, mutants and coverage), equivalence of
 the final netlist to the synthesized one and to the RTL, gate-level
