@@ -99,7 +99,11 @@ The project's checks
    * - ``scripts/bench_generators.sh --generators 4``
      - pass: 512 drain cycles with four generators
    * - ``scripts/check_views.py``
-     - pass, 36 of 36
+     - pass, 36 of 36; ``scripts/plant_view_faults.py`` on the same views:
+       9 of 9 planted faults caught (a pin on the wrong edge, a direction,
+       a signal pin on met5, a supply on met4, an obstruction on a reserved
+       track, a port missing from a Liberty view, a bus width, a missing
+       corner, a project path in an SDC)
    * - ``scripts/power_workload.sh``
      - pass: 56.358 mW at tt, 14.870 mW of it in the clock tree and 33.281 mW in the macros, 97.8% of pins annotated (runs/power_workload.rst)
 
