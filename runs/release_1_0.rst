@@ -34,6 +34,9 @@ flow step run again::
 
 ``structure``, ``clocks`` and ``record`` passed. DRC failed because its pending
 row was added while that run was under way, after it had read the list.
+DRC alone, judged again with the list (``--only drc``)::
+
+   SIGNOFF PARTIAL bgs (not signed off): 0 passed; open: drc; not run: ...
 
 Sign-off, by check
 ------------------

@@ -23,8 +23,11 @@ the sign-off configuration are those of the commit that states this release
 SIGNOFF FAIL (structure, clocks, routing and DRC failed). The release
 configuration names the parallel column drivers in its allowance and lists
 the run's misses, and with it the same database gives SIGNOFF FAIL with DRC
-alone failed: its two met4 spacing violations were added to the pending list
-after that run had read it. The misses below stand in
+alone failed, since its two met4 spacing violations were added to the
+pending list after that run had read it; DRC judged again with the list is
+open. Every failure of release 1.0 is therefore on the pending list (SIGNOFF
+OPEN in substance, though no single run printed that line). The misses below
+stand in
 signoff/pending with their figures and causes. Since that run, commit
 824d264 lets detailed routing run to its 40th iteration, which on the same
 routes cleared the two spacing violations in the 23rd; no clean-checkout run
