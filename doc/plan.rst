@@ -530,6 +530,16 @@ band of about 650 um and a south band.
 - The south band holds the ambient counters' map write, the control, the
   bridge, the registers and the APB pins.
 
+The global placer places the logic inside this floorplan, with the pins and
+macros fixed. Regions along the data flow (each lane under its bank, the
+map's registers at the ambient banks, the output registers at the east
+edge) were tried: they placed each unit where it belongs, but added 28% of
+wire and left setup 1.67 ns short on the global routes, so they are not used,
+and most of the logic sits in one mass in the middle band. The bank rows'
+edges sit half of the bank's remainder over the 6.9 um routing grid past a
+grid line, so that no bank pin reaches into a routing cell that the bank
+covers, and global routing needs no allowance for overflow.
+
 Pins: events on the north edge above the channels, ``hist_`` on the east edge
 beside the middle band, APB on the south edge, ``clk`` and ``rst_n`` at the
 southwest corner, scan and ``test_mode`` on the west edge.
