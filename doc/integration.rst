@@ -283,7 +283,6 @@ figure and cause in the repository's pending list:
   ss.
 - One shift-mode hold path (the held APB write data into ``RECIP``) 30 ps
   short at tt and 24 ps at ff.
-- Two met4 spacing violations at the north edge of lane 2's bank.
 
 Every figure that passes through an SRAM rests on its typical-only Liberty
 view, and is an estimate at the slow and fast corners. That includes the

@@ -145,7 +145,7 @@ not yet committed.
      - 0
      - not kept
      - clock_tree.rst, clock_gating.rst, route_pass3.rst
-   * - release 1.0 (pass 4), clean checkout
+   * - first clean-checkout run (pass 4)
      - 3cd75a6
      - GDS, sign-off
      - +0.309
@@ -153,6 +153,16 @@ not yet committed.
      - +0.012 func; shift -0.030 at tt
      - 0
      - 2
+     - 332,484
+     - release_1_0.rst, power_workload.rst
+   * - release 1.0, clean checkout, 40 routing iterations
+     - 824d264
+     - GDS, sign-off
+     - +0.309
+     - 0
+     - +0.012 func; shift -0.030 at tt
+     - 0
+     - 0
      - 332,484
      - release_1_0.rst, power_workload.rst
 

@@ -1,42 +1,34 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is the flow of commit 3cd75a6, built by ``make signoff
+Release 1.0 is the flow of commit 824d264, built by ``make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of that commit, with
 ``build/`` linked to an empty folder under /var/cache. The target rebuilt
 synthesis, floorplan, placement, clock tree, routing, the finished layout and
 the hand-off views, then ran the sign-off command beside the project's own
-checks. It took 53 minutes to the hand-off and 24 more for the checks; the
-power report ran last. runs/signoff.csv holds the figures that the run wrote
+checks, and the power report last. It took 54 minutes to the hand-off and 24
+more for the checks. runs/signoff.csv holds the figures that the run wrote
 with ``--record``.
 
 The command's verdict was SIGNOFF FAIL::
 
-   SIGNOFF FAIL bgs (not signed off): 22 passed; failed: structure, routing, drc, clocks; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL bgs (not signed off): 24 passed; failed: routing, drc; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Two of the four failures were in the sign-off configuration and the pending
-list, not in the layout. ``structure`` failed on 39 clock nets with parallel
-drivers, the column drivers of the clock plan, which the allowance for the
-trunk's parallel stages did not name; ``clocks`` failed because its two
-pending rows (port skew and clock pin slew) now pass, and a pending row that
-nothing fails under is an error. The release commit names the column drivers
-in the allowance and replaces the pending list with the figures of this run.
-The other two, ``routing`` and ``drc``, are one fault: the detailed router
-stopped at its 20th iteration with two met4 spacing violations at the north
-edge of lane 2's bank, which the kit's deck also finds (m4.2 at 1609.24,
-1885.06 and 1620.22, 1885.06 um).
+Both failures are pending rows that nothing fails under any more: the
+detailed router cleared its last two violations, and the kit's deck finds
+nothing. The release commit removes those two rows. Every other failure is
+on the pending list, so with the release commit's list the run's failures
+are all open.
 
-The same database was judged again with the release commit's configuration
-(``signoff run signoff/bgs.toml -D results=...``, its own ``--out``), with no
-flow step run again::
-
-   SIGNOFF FAIL bgs (not signed off): 25 passed; failed: drc; open: routing, antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
-
-``structure``, ``clocks`` and ``record`` passed. DRC failed because its pending
-row was added while that run was under way, after it had read the list.
-DRC alone, judged again with the list (``--only drc``)::
-
-   SIGNOFF PARTIAL bgs (not signed off): 0 passed; open: drc; not run: ...
+The first clean-checkout run, of commit 3cd75a6, built the same database up
+to detailed routing, which stopped at its 20th iteration with two met4
+spacing violations at the north edge of lane 2's bank (m4.2 at 1609.24,
+1885.06 and 1620.22, 1885.06 um in the kit's deck). Its verdict was
+SIGNOFF FAIL on structure (the clock column drivers' parallel buffers were
+not in the allowance), clocks (two pending rows that had come to pass),
+routing and DRC. Commit 824d264 lets detailed routing run to its 40th
+iteration, and it converged in the 23rd. Every figure below is the same on
+both runs except the router's and the deck's violations.
 
 Sign-off, by check
 ------------------
@@ -58,9 +50,9 @@ Sign-off, by check
      - func +0.188 ns at ss, +0.031 at tt, +0.012 at ff; shift +0.103 at ss,
        **-0.030 at tt and -0.024 at ff**, one endpoint
        (``u_bridge/req_wdata[2]`` to ``u_regs/recip[2]``)
-   * - clocks
-     - port skew 0.275 ns, clock pin slew 122.7 ps at tt, mean clock arrival
-       3.009 ns at ss; failed only on the two stale pending rows
+   * - structure, clocks
+     - pass: port skew 0.275 ns, clock pin slew 122.7 ps at tt, mean clock
+       arrival 3.009 ns at ss
    * - electrical
      - **204 pins over the slew limit at ss and 10 over capacitance**, among
        them the inputs of the column drivers (up to 1.739 ns) and each
@@ -71,7 +63,8 @@ Sign-off, by check
    * - placement, macros, grid
      - pass: utilization 47.0% of the core after placement, taps and repair
    * - routing, drc
-     - **two met4 spacing violations**; 2,124,358 um of wire
+     - pass (no router violation, nothing in the kit's deck); 2,124,359 um
+       of wire
    * - lvs
      - pass (Magic and Netgen, macros as black boxes)
    * - power, ir

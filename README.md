@@ -16,29 +16,21 @@ grey, clock cells orange, pins red); runs/release_1_0.rst records that run.
 
 ## Release 1.0
 
-Release 1.0 is the flow of commit 3cd75a6, built by `make signoff` from a
-clean checkout with an empty build folder; its records, the pending list and
-the sign-off configuration are those of the commit that states this release
-(the README's own). **The block is not signed off.** That run's verdict was
-SIGNOFF FAIL (structure, clocks, routing and DRC failed). The release
-configuration names the parallel column drivers in its allowance and lists
-the run's misses, and with it the same database gives SIGNOFF FAIL with DRC
-alone failed, since its two met4 spacing violations were added to the
-pending list after that run had read it; DRC judged again with the list is
-open. Every failure of release 1.0 is therefore on the pending list (SIGNOFF
-OPEN in substance, though no single run printed that line). The misses below
-stand in
-signoff/pending with their figures and causes. Since that run, commit
-824d264 lets detailed routing run to its 40th iteration, which on the same
-routes cleared the two spacing violations in the 23rd; no clean-checkout run
-of that flow is recorded yet.
+Release 1.0 is the flow of commit 824d264, built by `make signoff` from a
+clean checkout with an empty build folder (runs/release_1_0.rst); the
+commits after it change only documents, run records and the pending list. **The block is not signed off.** The run's
+verdict was SIGNOFF FAIL, on two pending rows (routing and DRC) that nothing
+failed under any more; with those rows removed, every failure of the run is
+on the pending list, and the misses below stand there with their figures and
+causes.
 
 Closed: the RTL, the testbench (9 runs, mutants and coverage), equivalence of
 the final netlist to the synthesized one and to the RTL, gate-level
 simulation, clock-domain crossings, placement, the power grid and static drop,
 DRC and LVS, setup in both modes at every corner, hold in functional mode,
 scan shift through all eight chains, the four-state reset, the hand-off views
-and their own check, and manufacturability rules 2, 3 and 4.
+and their own check, the router's checks, and manufacturability rules 2, 3
+and 4.
 
 Open (misses, with the best figure and its cause in signoff/pending):
 
@@ -53,14 +45,13 @@ Open (misses, with the best figure and its cause in signoff/pending):
 - Electrical: 204 pins over the 1.0 ns slew limit at ss, 10 over
   capacitance.
 - Shift-mode hold: one endpoint 30 ps short at tt and 24 ps at ff.
-- Two met4 spacing violations left by the detailed router.
 - Data-flow placement: placement by regions was tried and cost timing and
   wire (runs/placement_dataflow.rst), so the logic still sits in one mass in
   the middle band.
 
 ## Targets and results
 
-Figures of release 1.0 (commit 3cd75a6's flow, runs/release_1_0.rst) unless
+Figures of release 1.0 (commit 824d264's flow, runs/release_1_0.rst) unless
 the source says otherwise.
 
 | Target | Specification | Measured | Source |
@@ -81,7 +72,7 @@ the source says otherwise.
 | Power | | 56.4 mW at tt on the workload: 14.9 mW clock tree, 33.3 mW macros (estimate), 8.2 mW logic | scripts/power_workload.sh, release |
 | Manufacturability rules | four counts of zero | 5,691 / 0 / 0 / 0 (rule 1 missed) | scripts/check_rules.py, release |
 | Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, release |
-| DRC, LVS | clean | DRC: two met4 spacing violations (missed); LVS clean (Magic and Netgen), macros as black boxes | sign-off, release |
+| DRC, LVS | clean | clean (the kit's KLayout deck; Magic and Netgen), macros as black boxes | sign-off, release |
 
 ## Building and testing
 
