@@ -33,7 +33,7 @@ of 18 items, run on this netlist with the second pass's final netlist beside
 it). The final netlist's share is counted by ``scripts/clock_gating.py``,
 which walks from each flip-flop's clock pin up to the first gate; a balance
 gate (enable tied high) counts as no gate. On the routed database of the
-third pass (the flow of this record):
+third pass (the flow of this record), and the same on release 1.0's:
 
 .. code-block:: text
 
