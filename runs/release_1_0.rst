@@ -16,9 +16,13 @@ The command's verdict was SIGNOFF FAIL::
 
 Both failures are pending rows that nothing fails under any more: the
 detailed router cleared its last two violations, and the kit's deck finds
-nothing. The release commit removes those two rows. Every other failure is
-on the pending list, so with the release commit's list the run's failures
-are all open.
+nothing. The release commit removes those two rows, and the two checks,
+judged again on the same database with that list, pass::
+
+   SIGNOFF PARTIAL bgs (not signed off): 2 passed; not run: ...
+
+Every other failure is on the pending list, so with the release commit's
+list the run's failures are all open.
 
 The first clean-checkout run, of commit 3cd75a6, built the same database up
 to detailed routing, which stopped at its 20th iteration with two met4
