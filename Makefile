@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/p
 PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl \
 	flow/place_report.tcl
 
-.PHONY: macros synth floorplan place check_floorplan cts route final handoff signoff clean
+.PHONY: macros synth floorplan place check_floorplan cts route final handoff signoff proof clean
 
 macros: $(MACROS)
 
@@ -154,6 +154,11 @@ signoff:
 	tail -5 $(WORK_HOME)/reports/signoff.log; \
 	bash scripts/power_workload.sh --results $(RESULTS) --out $(WORK_HOME)/power || status=1; \
 	exit $$status
+
+# Proof that match_write_q needs no reset, with a stuck copy that must fail
+proof:
+	mkdir -p $(WORK_HOME)/proof
+	cd formal && sby -f -j 2 --prefix $(abspath $(WORK_HOME))/proof/lane_reset lane_reset.sby
 
 # Any flow step by its own target, for example orfs-do-3_5_place_dp to
 # restart detailed placement from the saved database of the step before

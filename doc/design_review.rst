@@ -11,6 +11,8 @@ R2-1 to R2-4 those of a second review of the plan. CR-1 to CR-10 are the
 findings of the review of the clock tree built by script and of clock gating
 throughout, which changed the plan's clocking after RTL freeze. Any later
 change to the architecture gets the same review and adds its rows here.
+MU-1 and MU-2 are the two mutants that survived the sign-off's mutant check
+on release 1.0, with the test or proof that now covers each.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -294,4 +296,41 @@ see the case covered.
      - Measured. The run record gives each bank's ``clk1`` arrival and the
        latest arrival at its read registers, at ss and ff.
      - runs/clock_tree.rst
-
+   * - MU-1
+     - minor
+     - Mutant: ``apb_psel`` stuck at 1 in the bridge's access term
+       (``apb_psel & apb_penable``). It shows only when the master leaves a
+       transfer that the bridge has started and an access phase of another
+       slave follows, in which the mutant raises ``apb_pready`` with
+       ``apb_psel`` low. In a legal APB3 transfer ``apb_psel`` stays high
+       from the start to ``apb_pready``, so no run saw it.
+     - No change to the design. The interface description gives the outcome
+       of a transfer that the master leaves: the core performs it,
+       ``apb_pready`` stays low through other slaves' access phases, and the
+       next own access ends with its answer and is not performed itself.
+       That last point is a weakness for a master that can leave transfers,
+       which APB3 does not allow.
+     - ``+test=edges``: a read left after its setup phase and a write left
+       in its access phase, each followed by an access phase of another
+       slave of 13 cycles and an own access checked for the answer of the
+       one that was left
+   * - MU-2
+     - none
+     - Mutant: ``match_write_q`` of a lane without its reset. It differs from
+       the design only from the assertion of the lane's reset to the next
+       ``clk`` edge. ``inc_valid_q`` is already 0 then, so the word that it
+       selects enters an invalid write entry, which port 0 never writes and
+       no forwarding uses. After a core reset ``ev_ready`` stays low through
+       the 512 cycles of the clear, so the first event after the release
+       meets recomputed matches. The sign-off's proof on the whole block did
+       not decide in its time.
+     - None needed, the mutant is equivalent at the lane's boundary and
+       therefore at the ports.
+     - ``make proof``: an SBY miter of the lane against a copy whose
+       ``match_write_q`` loses its reset, with both banks given the same
+       read word, from a start of zeros and with free inputs, reset and clock
+       (abc pdr, multiclock). It compares ``rd_data``, the ambient counts and
+       every bank pin that acts (port 1 enable and address, port 0 enable, and
+       address and data with the enable). A copy with ``match_write_q`` stuck
+       at 0 must fail in the same run. ``+test=resets`` gives ``rst_n`` in
+       mid-traffic with an event beat waiting for the release.

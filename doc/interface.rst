@@ -298,7 +298,19 @@ The bus may be shared with other slaves. The bridge takes part only in
 transfers in which ``apb_psel`` is high. While ``apb_psel`` is low it ignores
 ``apb_penable``, ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata``, also
 through the access phase of another slave, and holds ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` at 0.
+``apb_pslverr`` and ``apb_prdata`` at 0. The one exception is a transfer that
+the master leaves in the cycle in which ``apb_pready`` rises (below).
+
+APB3 does not let the master leave a transfer before ``apb_pready``, but the
+outcome is defined if it does. A transfer that the bridge has started is
+performed by the core, a write included, and one that it has not started is
+ignored. The bridge keeps the answer and holds ``apb_pready`` at 0, also
+through the access phases of other slaves, until the next access phase in
+which ``apb_psel`` is high. That transfer ends with the answer of the
+transfer that was left (its ``apb_prdata`` and ``apb_pslverr``), and its own
+address, direction and data are not used. If the master leaves in the cycle
+in which ``apb_pready`` rises, ``apb_pready`` is high for that cycle with
+``apb_psel`` low and the answer is lost. A ``presetn`` drops the kept answer.
 
 A read returns the register value at the ``clk`` edge at which the core
 performs the access, a few cycles before ``apb_pready``.
@@ -586,6 +598,12 @@ their acceptance on the same lane.
        ``presetn`` rises
      - performed as usual, with ``apb_pready`` once the bridge is out of
        reset
+   * - the master leaves an APB access before ``apb_pready``, and
+       transfers of other slaves follow
+     - performed if the bridge had started it. ``apb_pready`` stays low
+       through the other slaves' access phases, and the next access with
+       ``apb_psel`` high ends with the answer of the one that was left and is
+       not performed itself
    * - ``rst_n`` asserted during accumulation, a drain or the output of a
        row
      - the row is discarded, ``hist_valid`` falls without ``hist_last``, and

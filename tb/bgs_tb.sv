@@ -204,6 +204,13 @@ module bgs_tb;
   longint apb_end_cycle;
   longint apb_accesses;
   longint apb_errors;
+  bit abandoned_pending;
+  bit abandoned_write;
+  logic [11:0] abandoned_addr;
+  logic [31:0] abandoned_wdata;
+  real abandoned_start_time;
+  longint abandoned_start_cycle;
+  int abandoned_transfers;
 
   // Reset history
   real core_assert_time [$];
@@ -811,6 +818,31 @@ module bgs_tb;
     apb_penable = 1'b0;
   endtask
 
+  // Own transfer that the master leaves after the setup phase and the given
+  // number of access-phase cycles, which APB3 does not allow. It starts after
+  // eight idle cycles, by which the bridge is idle.
+  task automatic apb_abandoned_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int access_cycles);
+    repeat (8)
+      @(posedge pclk);
+    #1;
+    abandoned_start_time = $realtime;
+    abandoned_start_cycle = cycle;
+    apb_paddr = addr;
+    apb_pwrite = write;
+    apb_pwdata = wdata;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    if (access_cycles > 0) begin
+      apb_penable = 1'b1;
+      repeat (access_cycles)
+        @(posedge pclk);
+      #1;
+    end
+    apb_idle();
+  endtask
+
   // Relation of an access to the core resets:
   // 0 none, 1 rst_n asserted during the access, 2 begun in the tail of a release,
   // 3 begun while the bridge must count the core as in reset
@@ -938,6 +970,8 @@ module bgs_tb;
   bit request_aligned;
   bit request_hold;
   bit request_foreign;
+  bit request_abandoned;
+  int request_access_cycles;
   int request_waits;
   logic [11:0] request_addr;
   logic [31:0] request_wdata;
@@ -961,6 +995,7 @@ module bgs_tb;
     request_aligned = aligned;
     request_hold = hold_through_reset;
     request_foreign = 1'b0;
+    request_abandoned = 1'b0;
     apb_request_done = 1'b0;
     apb_request = 1'b1;
     wait (apb_request_done);
@@ -984,6 +1019,18 @@ module bgs_tb;
         continue;
       end
       index = int'(request_addr[11:2]);
+      if (request_abandoned) begin
+        if (request_write && (index == REG_RECIP || index == REG_SHOTS) && !cfg_busy)
+          fail("bench: RECIP or SHOTS written without the row-end interlock");
+        apb_abandoned_transfer(request_write, request_addr, request_wdata, request_access_cycles);
+        abandoned_pending = 1'b1;
+        abandoned_write = request_write;
+        abandoned_addr = request_addr;
+        abandoned_wdata = request_wdata;
+        abandoned_transfers++;
+        apb_request_done = 1'b1;
+        continue;
+      end
       if (request_write && (index == REG_RECIP || index == REG_SHOTS) && !cfg_busy)
         fail("bench: RECIP or SHOTS written without the row-end interlock");
       if (request_write && index == REG_CTRL) begin
@@ -993,8 +1040,16 @@ module bgs_tb;
       apb_transfer(request_write, request_addr, request_wdata, request_aligned, request_hold,
                    response_rdata, response_err, response_done);
       ctrl_pending = 1'b0;
-      check_response(request_write, request_addr, request_wdata, response_rdata, response_err, response_done,
-                     apb_start_time, apb_end_time, apb_start_cycle, apb_end_cycle);
+
+      // The first own transfer after an abandoned one ends with the abandoned one's answer
+      if (abandoned_pending && response_done) begin
+        check_response(abandoned_write, abandoned_addr, abandoned_wdata, response_rdata, response_err, response_done,
+                       abandoned_start_time, apb_end_time, abandoned_start_cycle, apb_end_cycle);
+        abandoned_pending = 1'b0;
+      end else begin
+        check_response(request_write, request_addr, request_wdata, response_rdata, response_err, response_done,
+                       apb_start_time, apb_end_time, apb_start_cycle, apb_end_cycle);
+      end
       if (response_done) begin
         #2;
         apb_idle();
@@ -1017,6 +1072,24 @@ module bgs_tb;
     apb_request = 1'b1;
     wait (apb_request_done);
     request_foreign = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  // An own transfer that the master leaves before apb_pready
+  task automatic apb_abandon(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int access_cycles);
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_foreign = 1'b0;
+    request_abandoned = 1'b1;
+    request_access_cycles = access_cycles;
+    apb_request_done = 1'b0;
+    apb_request = 1'b1;
+    wait (apb_request_done);
+    request_abandoned = 1'b0;
     apb_busy = 1'b0;
   endtask
 
@@ -1810,6 +1883,22 @@ module bgs_tb;
     apb_foreign(1'b1, ADDR_CTRL, 32'h1, 3);
     read_all_registers();
     $display("edges: %0d transfers to other slaves left the registers and apb_pready alone", foreign_transfers);
+
+    // Own transfers left by the master, then access phases of other slaves
+    // while the bridge holds the request
+    cfg_lock();
+    apb_abandon(1'b0, ADDR_ID, 32'h0, 0);
+    apb_foreign(1'b1, ADDR_CTRL, 32'h1, 12);
+    apb_foreign(1'b0, ADDR_RECIP, 32'h0, 3);
+    apb_check(ADDR_RECIP);
+    apb_check(ADDR_RECIP);
+    apb_abandon(1'b1, ADDR_SHOTS, 32'h0000_0ABC, 1);
+    apb_foreign(1'b0, ADDR_SHOTS, 32'h0, 12);
+    apb_write(ADDR_RECIP, 32'h2468_ACE0);
+    cfg_unlock();
+    read_all_registers();
+    $display("edges: %0d transfers left after their setup or access phase were performed and answered in the next own transfer",
+             abandoned_transfers);
 
     // Floor boundaries of the recursion
     // In each case one product of the even-bin or the odd-bin recursion, for four and

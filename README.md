@@ -85,10 +85,10 @@ The test command, which CI runs on every landing, is:
     bash .ci/run
 
 It checks the model, runs `signoff run signoff/bgs.toml --only
-lock,design,bench,coverage,mutants`, simulates the setting of the generator
-count that is not built and a four-state reset, runs the flow through
-placement (`make place`), holds the placed database to the floorplan and scan
-targets, and runs `signoff run --early` on it.
+lock,design,bench,coverage,mutants` and the proof (`make proof`), simulates
+the setting of the generator count that is not built and a four-state reset,
+runs the flow through placement (`make place`), holds the placed database
+to the floorplan and scan targets, and runs `signoff run --early` on it.
 
 | Command | Result |
 |---|---|
@@ -96,6 +96,7 @@ targets, and runs `signoff run --early` on it.
 | `make macros` | run-time SRAM views (antenna areas, no 0.04 ns slew limit) |
 | `make cts`, `make route`, `make final` | later flow stages, each from the saved database before it |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, one SDC a mode and the rule report, in build/handoff/ |
+| `make proof` | SBY proof that a lane's `match_write_q` needs no reset, with a stuck copy that must fail, in build/proof/ |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `signoff run signoff/bgs.toml` | the whole sign-off, on build/results/sky130hd/bgs/base |
 | `scripts/check_rules.py`, `scripts/check_clock.py`, `scripts/clock_gating.py` | rule counts, clock figures and the gated share of a database (run with `openroad -python`) |
@@ -112,6 +113,7 @@ targets, and runs `signoff run --early` on it.
 | rtl/ | SystemVerilog, one module per file, top `bgs` |
 | tb/ | self-checking testbench, the activity wrapper and the SRAM model used in simulation |
 | model/ | Python reference model, bound sweep, case generator |
+| formal/ | SBY proof of a lane against a mutated copy, with models of the clock gate and the SRAM pins |
 | tests/cases/ | stimulus and expected beats written by model/gen_cases.py |
 | flow/ | constraints by mode, ORFS settings, synthesis with clock gating, floorplan generator, clock tree, hooks, hand-off |
 | scripts/ | own checks, the workload power and the layout picture |
