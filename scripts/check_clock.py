@@ -17,7 +17,12 @@ CORNERS = {
     "fast": KIT_LIB + "ff_n40C_1v95.lib",
 }
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(
+    description="Measure the core clock on a layout at each mode and corner: the insertion delay (latest "
+                "arrival at a register or macro clock pin, with the SDC's late derate), the tree skew (latest "
+                "minus earliest late arrival at those pins, without derates) and the clock-path slew. The derated "
+                "skew with clock reconvergence pessimism removed is reported beside them and not judged. "
+                "The script fails where a limit is missed or a figure cannot be measured.")
 parser.add_argument("--odb", required=True)
 parser.add_argument("--spef", nargs="*", default=[], metavar="CORNER=FILE",
                     help="parasitics for each corner; a routed database is extracted, a placed one estimated")
@@ -26,8 +31,11 @@ parser.add_argument("--modes", nargs="*", default=["func=flow/bgs_func.sdc", "sh
 parser.add_argument("--corners", nargs="*", default=list(CORNERS), choices=list(CORNERS))
 parser.add_argument("--macro-lib", default="build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib")
 parser.add_argument("--clock", default="clk")
-parser.add_argument("--max-insertion", type=float, default=3.5, help="ns")
-parser.add_argument("--max-skew", type=float, default=0.7, help="ns")
+parser.add_argument("--max-insertion", type=float, default=3.5,
+                    help="ns, latest arrival with the late derate, judged at every corner (the target is the "
+                         "slow corner's)")
+parser.add_argument("--max-skew", type=float, default=0.7,
+                    help="ns, tree skew: latest minus earliest late arrival without derates, judged at every corner")
 parser.add_argument("--work", help="folder for the sessions' scripts, logs and extracted SPEF")
 parser.add_argument("--report", help="copy of the tables")
 parser.add_argument("--threads", type=int, default=2)
@@ -110,25 +118,62 @@ proc clock_tree {port} {
     return [list $tree $sinks $stops]
 }
 
-# Latency of the clock at a pin, early and late, in seconds
-proc latency {pin clock_name edge} {
+# Worst path of a clock at a pin for one edge and side, as latency in seconds, clock edge and pins
+proc clock_path {pin clock_name edge side} {
     set vertex [lindex [$pin vertices] 0]
     set clock [sta::find_clock $clock_name]
+    set best {"" "" {}}
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> name mark]} continue
+        if {$name ne $clock_name} continue
+        set time [expr {[$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+        set value [lindex $best 0]
+        if {$value eq "" || ($side eq "max" ? $time > $value : $time < $value)} {
+            set names {}
+            foreach step [lreverse [$path pins]] {
+                set step_name [get_full_name $step]
+                dict set ::path_pins $step_name $step
+                lappend names $step_name
+            }
+            set best [list $time $mark $names]
+        }
+    }
+    $paths finish
+    return $best
+}
+
+# Late and early latency at a pin for each clock edge that reaches it
+proc pin_latencies {pin clock_name} {
+    set vertex [lindex [$pin vertices] 0]
+    set clock [sta::find_clock $clock_name]
+    set found {}
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> name mark]} continue
+                if {$name ne $clock_name} continue
+                set time [expr {[$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+                set key [list $mark $edge $side]
+                if {![dict exists $found $key]
+                    || ($side eq "max" ? $time > [dict get $found $key] : $time < [dict get $found $key])} {
+                    dict set found $key $time
+                }
+            }
+            $paths finish
+        }
+    }
     set result {}
-    foreach side {max min} {
-        set value ""
-        set paths [$vertex path_iterator $edge $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> name mark]} continue
-            if {$name ne $clock_name} continue
-            set time [expr {[$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
-            if {$value eq "" || ($side eq "max" ? $time > $value : $time < $value)} {
-                set value $time
+    foreach mark {^ v} {
+        foreach edge {rise fall} {
+            if {[dict exists $found [list $mark $edge max]] && [dict exists $found [list $mark $edge min]]} {
+                lappend result [list $mark $edge [dict get $found [list $mark $edge max]] \
+                    [dict get $found [list $mark $edge min]]]
             }
         }
-        $paths finish
-        lappend result $value
     }
     return $result
 }
@@ -138,6 +183,7 @@ proc place_of {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Write the tree, the sinks with their derated latencies and the clock paths to them
 proc measure {clock_name out} {
     sta::worst_slack_cmd max
     set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -145,6 +191,9 @@ proc measure {clock_name out} {
     foreach limit $::clock_path_limits {
         puts $handle [join [list limit [lindex $limit 0] [join [lindex $limit 1] " "]] "\t"]
     }
+    set ::sink_edges {}
+    set ::path_pins {}
+    set nodes {}
     foreach clock [all_clocks] {
         set name [get_name $clock]
         foreach source [get_property $clock sources] {
@@ -160,13 +209,45 @@ proc measure {clock_name out} {
             foreach pin $sinks {
                 lassign [place_of $pin] x y
                 foreach edge [clock_edges $pin] {
-                    lassign [latency $pin $name $edge] late early
+                    lassign [clock_path $pin $name $edge max] late late_mark late_pins
+                    lassign [clock_path $pin $name $edge min] early early_mark early_pins
                     set slew [[lindex [$pin vertices] 0] slew $edge max]
                     puts $handle [join [list sink $name [get_full_name $pin] $edge $late $early \
                         [expr {double($x) / $units}] [expr {double($y) / $units}] $slew] "\t"]
+                    if {$name ne $clock_name} continue
+                    lappend ::sink_edges [list $pin $edge]
+                    foreach side {late early} time [list $late $early] mark [list $late_mark $early_mark] \
+                            pins [list $late_pins $early_pins] {
+                        if {$mark eq ""} continue
+                        puts $handle [join [list path $side [get_full_name $pin] $edge $mark $time {*}$pins] "\t"]
+                        foreach step [lrange $pins 0 end-1] {
+                            dict set nodes $step 1
+                        }
+                    }
                 }
             }
         }
+    }
+
+    # Late and early latency at every pin on those paths
+    foreach step [dict keys $nodes] {
+        foreach entry [pin_latencies [dict get $::path_pins $step] $clock_name] {
+            puts $handle [join [list node $step {*}$entry] "\t"]
+        }
+    }
+    close $handle
+}
+
+# Measure the sinks again without derates
+proc measure_without_derates {clock_name out} {
+    unset_timing_derate
+    sta::worst_slack_cmd max
+    set handle [open $out a]
+    foreach sink $::sink_edges {
+        lassign $sink pin edge
+        set late [lindex [clock_path $pin $clock_name $edge max] 0]
+        set early [lindex [clock_path $pin $clock_name $edge min] 0]
+        puts $handle [join [list nominal $clock_name [get_full_name $pin] $edge $late $early] "\t"]
     }
     close $handle
 }
@@ -238,28 +319,94 @@ def session(mode, sdc, corner, out):
         parasitics = "estimated from placement (setRC.tcl)"
     tcl("set_propagated_clock [all_clocks]")
 
-    print(f"check_clock: {mode} {corner}: measuring", flush=True)
+    print(f"check_clock: {mode} {corner}: measuring with the SDC's derates", flush=True)
     table = out + ".tsv"
     tcl(f"measure {args.clock} {{{table}}}")
+    print(f"check_clock: {mode} {corner}: measuring without derates", flush=True)
+    tcl(f"measure_without_derates {args.clock} {{{table}}}")
     time_unit = float(tcl("sta::time_ui_sta 1.0"))
     records = {"mode": mode, "corner": corner, "sdc": sdc, "parasitics": parasitics, "limits": [],
-               "time_unit": time_unit, "tree": [], "sinks": [], "stops": []}
+               "time_unit": time_unit, "tree": [], "sinks": [], "stops": [], "nominal": []}
+    paths = []
+    nodes = []
+
+    def nanoseconds(field):
+        return float(field) * 1e9 if field else None
+
     with open(table) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "tree":
+            if fields[0] == "tree" and len(fields) == 4:
                 records["tree"].append((fields[1], fields[2], float(fields[3]) * 1e9))
-            elif fields[0] == "limit":
+            elif fields[0] == "limit" and len(fields) == 3:
                 records["limits"].append((fields[1], fields[2].split()))
-            elif fields[0] == "stop":
+            elif fields[0] == "stop" and len(fields) == 3:
                 records["stops"].append((fields[1], fields[2]))
+            elif fields[0] == "sink" and len(fields) == 9:
+                records["sinks"].append((fields[1], fields[2], fields[3], nanoseconds(fields[4]),
+                                         nanoseconds(fields[5]), float(fields[6]), float(fields[7]),
+                                         float(fields[8]) * 1e9))
+            elif fields[0] == "nominal" and len(fields) == 6:
+                records["nominal"].append((fields[2], fields[3], nanoseconds(fields[4]), nanoseconds(fields[5])))
+            elif fields[0] == "path" and len(fields) > 7:
+                paths.append((fields[1], fields[2], fields[3], fields[4], float(fields[5]) * 1e9, fields[6:]))
+            elif fields[0] == "node" and len(fields) == 6:
+                nodes.append((fields[1], fields[2], fields[3], float(fields[4]) * 1e9, float(fields[5]) * 1e9))
             else:
-                late = float(fields[4]) * 1e9 if fields[4] else None
-                early = float(fields[5]) * 1e9 if fields[5] else None
-                records["sinks"].append((fields[1], fields[2], fields[3], late, early,
-                                         float(fields[6]), float(fields[7]), float(fields[8]) * 1e9))
+                sys.exit(f"check_clock: {mode} {corner}: line {number} of {table} not understood: {line.strip()}")
+    print(f"check_clock: {mode} {corner}: derated skew with CRPR", flush=True)
+    records["crpr"] = crpr_skew(paths, nodes)
     with open(out, "w") as handle:
         json.dump(records, handle)
+
+
+def crpr_skew(paths, nodes):
+    """Worst late minus early latency of two sink pins, less the credit at the deepest pin shared by the
+    late path of one and the early path of the other (the smaller of its two edges' credits, as the timer
+    takes it in same_pin mode)."""
+    credits = {}
+    for pin, mark, _, late, early in nodes:
+        credits[(pin, mark)] = min(credits.get((pin, mark), late - early), late - early)
+
+    # Group sinks by the path above them
+    groups = {"late": {}, "early": {}}
+    for side, sink, edge, mark, latency, pins in paths:
+        groups[side].setdefault((mark, tuple(pins[:-1])), []).append((latency, sink, edge))
+
+    def leaders(members, latest):
+        members = sorted(members, reverse=latest)
+        second = next((member for member in members if member[1] != members[0][1]), None)
+        return [members[0]] + ([second] if second else [])
+
+    late = sorted(((leaders(members, True), key) for key, members in groups["late"].items()),
+                  key=lambda group: -group[0][0][0])
+    early = sorted(((leaders(members, False), key) for key, members in groups["early"].items()),
+                   key=lambda group: group[0][0][0])
+    if not late or not early:
+        return {"error": "no clock path found to the sinks"}
+
+    # Pair the groups until the skew before credit cannot beat the best pair
+    best = None
+    for late_leaders, (late_mark, late_pins) in late:
+        if best and late_leaders[0][0] - early[0][0][0][0] <= best["skew"]:
+            break
+        for early_leaders, (early_mark, early_pins) in early:
+            if best and late_leaders[0][0] - early_leaders[0][0] <= best["skew"]:
+                break
+            shared = set(early_pins)
+            common = next((pin for pin in reversed(late_pins) if pin in shared), None)
+            if common is None:
+                return {"error": f"no common pin on the paths to {late_leaders[0][1]} and {early_leaders[0][1]}"}
+            if (common, late_mark) not in credits or (common, early_mark) not in credits:
+                return {"error": f"no late and early arrival at {common}"}
+            credit = min(credits[(common, late_mark)], credits[(common, early_mark)])
+            for late_sink in late_leaders:
+                for early_sink in early_leaders:
+                    skew = late_sink[0] - early_sink[0] - credit
+                    if late_sink[1] != early_sink[1] and (best is None or skew > best["skew"]):
+                        best = {"skew": skew, "late": late_sink, "early": early_sink, "common": common,
+                                "credit": credit}
+    return best or {"error": "fewer than two sink pins"}
 
 
 def extract(spef):
@@ -334,11 +481,19 @@ for mode in dict(item.split("=", 1) for item in args.modes):
             results.append(json.load(handle))
 
 # Judge and print a table for each mode and corner
-lines = [f"Core clock {args.clock} on {os.path.abspath(args.odb)}",
-         f"Limits: insertion {args.max_insertion:.2f} ns, skew {args.max_skew:.2f} ns. Latency is from the "
-         f"port of {args.clock} to each active edge (of its checks and clock-to-output arcs) at every register and "
-         f"macro clock pin, late with the SDC's late "
-         f"derate and early with its early derate, and skew is the latest late minus the earliest early latency."]
+lines = [
+    f"Core clock {args.clock} on {os.path.abspath(args.odb)}",
+    f"Limits: insertion {args.max_insertion:.2f} ns, tree skew {args.max_skew:.2f} ns, both judged at every corner "
+    f"(the insertion target is the slow corner's).",
+    f"Latency runs from the port of {args.clock} to each active edge (of its checks and clock-to-output arcs) at "
+    f"every register and macro clock pin.",
+    "Insertion is the latest late latency with the SDC's late derate.",
+    "Tree skew is the latest minus the earliest late latency with the derates removed.",
+    "Not judged: the latest late minus the earliest early latency without derates (the skew of "
+    "report_clock_latency, larger where parallel drivers share a net, because the timer takes the faster driver "
+    "for the early arrival), and the derated skew with CRPR, which is the largest late latency at one sink minus "
+    "the early latency at another, less the late minus early arrival at the deepest pin that the two clock paths "
+    "share, as the timer credits it."]
 failures = []
 for result in results:
     mode, corner = result["mode"], result["corner"]
@@ -349,18 +504,26 @@ for result in results:
         lines.append("  no register or macro clock pin reached")
         continue
     unmeasured = [s[1] for s in sinks if s[3] is None or s[4] is None]
-    if unmeasured:
-        failures.append(f"{mode} {corner}: {len(unmeasured)} sinks without a clock arrival")
+    unmeasured += [f"{pin} (no derates)" for pin, _, late, early in result["nominal"]
+                   if late is None or early is None]
+    if unmeasured or len(result["nominal"]) != len(sinks):
+        failures.append(f"{mode} {corner}: {len(unmeasured)} sinks without a clock arrival, "
+                        f"{len(sinks)} sinks and {len(result['nominal'])} measured without derates")
         lines.append(f"  sinks without a clock arrival: {len(unmeasured)} ({', '.join(unmeasured[:5])})")
-        sinks = [s for s in sinks if s not in unmeasured]
+        continue
     latest = max(sinks, key=lambda s: s[3])
-    earliest = min(sinks, key=lambda s: s[4])
     farthest = max(sinks, key=lambda s: (s[5] + s[6], s[3]))
-    rising = max((s for s in sinks if s[2] == "rise"), key=lambda s: s[3], default=None)
     insertion = latest[3]
-    skew = latest[3] - earliest[4]
-    spread = latest[3] - min(s[3] for s in sinks)
     buffers = len({pin.rsplit("/", 1)[0] for clock, pin, _ in result["tree"] if clock == args.clock})
+
+    # Tree skew from the latencies without derates
+    place = {(s[1], s[2]): (s[5], s[6]) for s in sinks}
+    nominal = [(args.clock, pin, edge, late, early, *place[(pin, edge)])
+               for pin, edge, late, early in result["nominal"]]
+    tree_latest = max(nominal, key=lambda s: s[3])
+    tree_earliest = min(nominal, key=lambda s: s[3])
+    skew = tree_latest[3] - tree_earliest[3]
+    min_max_spread = tree_latest[3] - min(s[4] for s in nominal)
 
     def where(sink):
         return f"{sink[1]} ({sink[2]}) at x + y = {sink[5] + sink[6]:.1f} um"
@@ -368,24 +531,41 @@ for result in results:
     rows = [
         ("sinks (register and macro clock pins)", f"{len({s[1] for s in sinks})}", ""),
         ("tree cells (buffers, inverters, gates, muxes)", f"{buffers}", ""),
-        ("insertion delay, latest sink, late", f"{insertion:.3f} ns", where(latest)),
-        ("earliest sink, early", f"{earliest[4]:.3f} ns", where(earliest)),
-        ("skew, derated", f"{skew:.3f} ns", ""),
-        ("skew, late latencies only", f"{spread:.3f} ns", ""),
-        ("farthest sink (largest x + y), late", f"{farthest[3]:.3f} ns", where(farthest)),
+        ("insertion delay, latest sink, late derate", f"{insertion:.3f} ns", where(latest)),
+        ("tree skew, no derates", f"{skew:.3f} ns", ""),
+        ("  latest sink", f"{tree_latest[3]:.3f} ns", where(tree_latest)),
+        ("  earliest sink", f"{tree_earliest[3]:.3f} ns", where(tree_earliest)),
     ]
-    if rising is not None and any(s[2] != "rise" for s in sinks):
-        rows.append(("latest rising edge, late", f"{rising[3]:.3f} ns", where(rising)))
-        early_rising = min((s for s in sinks if s[2] == "rise"), key=lambda s: s[4])
-        rows.append(("skew of rising edges, derated", f"{rising[3] - early_rising[4]:.3f} ns", ""))
+    if any(s[2] == "rise" for s in sinks) and any(s[2] != "rise" for s in sinks):
+        rising = max((s for s in sinks if s[2] == "rise"), key=lambda s: s[3])
+        rows.append(("latest rising edge, late derate", f"{rising[3]:.3f} ns", where(rising)))
+        rising = [s for s in nominal if s[2] == "rise"]
+        spread = max(s[3] for s in rising) - min(s[3] for s in rising)
+        rows.append(("tree skew of rising edges, no derates", f"{spread:.3f} ns", ""))
+    rows.append(("latest late minus earliest early, no derates", f"{min_max_spread:.3f} ns", "not judged"))
+
+    # Derated skew with CRPR, reported only
+    crpr = result["crpr"]
+    if "error" in crpr:
+        failures.append(f"{mode} {corner}: derated skew with CRPR not measured: {crpr['error']}")
+        rows.append(("skew with derates and CRPR (not judged)", "none", crpr["error"]))
+    else:
+        rows += [
+            ("skew with derates and CRPR (not judged)", f"{crpr['skew']:.3f} ns", ""),
+            ("  late sink, late derate", f"{crpr['late'][0]:.3f} ns", f"{crpr['late'][1]} ({crpr['late'][2]})"),
+            ("  early sink, early derate", f"{crpr['early'][0]:.3f} ns",
+             f"{crpr['early'][1]} ({crpr['early'][2]})"),
+            ("  CRPR credit at the common pin", f"{crpr['credit']:.3f} ns", crpr["common"]),
+        ]
+    rows.append(("farthest sink (largest x + y), late derate", f"{farthest[3]:.3f} ns", where(farthest)))
     width = max(len(row[0]) for row in rows)
-    for label, value, where in rows:
-        lines.append(f"  {label:<{width}}  {value:>10}  {where}")
+    for label, value, place_text in rows:
+        lines.append(f"  {label:<{width}}  {value:>10}  {place_text}".rstrip())
     verdict = []
     if insertion > args.max_insertion:
         verdict.append(f"insertion {insertion:.3f} ns over {args.max_insertion:.2f} ns")
     if skew > args.max_skew:
-        verdict.append(f"skew {skew:.3f} ns over {args.max_skew:.2f} ns")
+        verdict.append(f"tree skew {skew:.3f} ns over {args.max_skew:.2f} ns")
     if buffers == 0:
         verdict.append("no clock tree built (no buffer between the port and the sinks)")
     stops = [pin for clock, pin in result["stops"] if clock == args.clock]
