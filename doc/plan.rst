@@ -586,9 +586,9 @@ pin, and the spread comes from the wires and loads of each stage. The budget
 at the slow corner, with the 5% late derate, is 2.2 ns to the tap inputs,
 0.5 ns for the tap and 0.45 ns for the gate, 3.15 ns in all against the
 3.5 ns limit, with 0.35 ns left for the difference between the placement's
-wire estimate and the routed wires. The skew budget is 0.5 ns at placement
-against the 0.7 ns limit. The gates' loads are sized for the 150 ps clock pin
-slew at the typical corner.
+wire estimate and the routed wires. The tree skew budget is 0.5 ns at
+placement against the 0.7 ns limit. The gates' loads are sized for the 150 ps
+clock pin slew at the typical corner.
 
 The clock budget measured on the placement of the run named in
 runs/clock_tree.rst (slow corner, clock wires estimated on met4):
@@ -610,6 +610,38 @@ runs/clock_tree.rst (slow corner, clock wires estimated on met4):
      - 2.33 to 2.68
    * - gate, at the clock pins
      - 2.67 to 3.09
+
+The two clock targets are measured on the routed database with the hand-off
+SPEF by ``scripts/check_clock.py``, which ``make signoff`` runs. The sinks are
+the register clock pins and the SRAM ``clk0`` and ``clk1`` pins, at each
+active edge (the falling edges of the SRAM clock pins included).
+
+- The insertion delay is the latest arrival of ``clk`` at a sink with the 5%
+  late derate. The target of 3.5 ns is for ss, and the script holds every
+  corner to it.
+- The skew is the tree skew, as a clock tree report gives it: at one corner
+  and mode, the latest minus the earliest arrival of ``clk`` at its sinks,
+  with no timing derate. It must be at most 0.7 ns at ss, tt and ff, in
+  functional and shift mode.
+
+On-chip variation between two sinks is not part of the skew. It belongs to
+the setup and hold checks, which apply the 5% derates to both clock paths,
+and in which OpenSTA removes the pessimism of the shared path by default.
+Without derates the timer still gives a sink a late and an early arrival
+where parallel buffers drive one net, because it times each driver on its
+own. The tree skew therefore takes the late arrival at every sink.
+
+The script also reports two figures that are not judged. The first is the
+latest late minus the earliest early arrival without derates, which is the
+skew that ``report_clock_latency`` gives. The second is the derated skew with
+CRPR. It is the largest late arrival at one sink (late derate) minus the
+early arrival at another (early derate), less the late minus early arrival
+at the deepest pin that the two clock paths share, which is the credit that
+the timer gives. Note that the timer finds the shared pin on the paths
+themselves. Where the late path of one sink and the early path of the other
+pass through different buffers of a parallel stage (root, centre or column),
+the shared pin lies above that stage, and at the root stage only the ``clk``
+port is shared, which gives no credit.
 
 ``pclk`` serves the bridge and its synchronizers beside the APB pins. Its
 tree is a ``clkbuf_16`` at the port, a chain of ``clkdlybuf4s50_2`` delay
@@ -646,8 +678,19 @@ Each rule has its own count in one rule-check report on the routed database,
 and each must be zero.
 
 1. Every clock net from the root up to the inputs of the last buffer level
-   has wires only on met3 and met4, with via stacks only at pins, and twice
-   the minimum spacing to other metal on those layers.
+   has wires only on met3 and met4 and leaves them only at pins, with twice
+   the minimum spacing to other metal on those layers. At a pin means inside
+   the pin's access region, which is the placement box of the cell that owns
+   the pin, or the pin shapes of a port. The net's wires and vias below met3
+   (li1, mcon, met1, via, met2 and via2) form runs of shapes that touch on a
+   shared layer. Each run must touch the pins of exactly one cell and lie
+   inside that cell's access region. The check counts every lower-layer shape
+   that reaches outside the region, and every shape of a run that touches
+   the pins or boxes of two cells or touches no pin. The router's li1 and
+   mcon shapes are judged like met1 and met2, while the cell's own pin shapes
+   are not counted. For information the report also gives the count under a
+   strict reading, in which a via below met3 must land on the pin shape and
+   lower-layer metal must stay inside the via stack on it.
 2. Every flip-flop, and every cell with five or more signal pins, has at
    least one empty site or physical-only cell (fill, tap, decap) between it
    and any other cell in its row, on each side. Padding is set by master query

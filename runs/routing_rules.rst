@@ -263,3 +263,124 @@ What failed or was not checked
   rule. No extraction or sign-off timing was run on this database.
 - Fill, the final stage, GDS, DRC and LVS were not run.
 - Rule 3 is unchanged at 359, since the power grid was not touched.
+
+Rule 1 at the pin access region
+-------------------------------
+
+The specification now says what "at a pin" means in rule 1: inside the pin's
+access region, which is the placement box of the cell that owns the pin.
+``scripts/check_rules.py`` groups the wires and vias below met3 of each net
+above the gates into runs of touching shapes. A run must touch the pins of one
+cell and stay inside that cell's box. Every shape that reaches outside the
+box counts, and so does every shape of a run that joins two cells or touches
+no pin. The layer range and the spacing parts are unchanged. The earlier
+figure, with vias on the pin shape and lower-layer metal only inside that via
+stack, stays in the report as the strict reading, for information. The table
+keeps one row a rule::
+
+    Rule  Count  Result  Description
+    1      5651  FAIL    clock trunks on met3 and met4 at double spacing, lower layers only in the cell of their pin
+    2         0  PASS    one site of padding beside every flip-flop and every cell with five or more signal pins
+    3         0  PASS    every fourth met4 track free outside the macros and their pin-access bands
+    4         0  PASS    no signal or clock net on met5
+    Rule 1 under the strict reading (via stacks on the pin shapes), for information: 5691
+
+``scripts/plant_rule_faults.py`` plants a second rule 1 fault beside the met2
+segment on ``clk``: a met2 run that joins two pin stacks which were each
+inside their own cell. On release 1.0 it chose ``clock_tap_131`` and the gates
+``clock_gate_145`` and ``clock_gate_174``, two ``sdlclkp_4`` in adjacent rows
+that share 2.3 um of edge. The run crosses that edge, so it stays inside the
+two boxes together but in neither alone. The counts of release 1.0's ``6_final.odb`` before and
+after the planted faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - With planted faults
+   * - rule 1
+     - 5,651
+     - 5,662
+   * - rule 1, strict reading
+     - 5,691
+     - 5,695
+   * - rules 2, 3, 4
+     - 0, 0, 0
+     - 1, 1, 1
+   * - lower-layer runs inside one cell
+     - 361 of 1,208
+     - 359 of 1,208
+
+Rule 1 rose by eleven. The ``clk`` segment is a run that reaches no pin (one
+count), and the joined run counts ten: the three planted wires and the seven
+shapes of the two stacks, which were clean before. The strict figure rose by
+four, since those stacks stand on their pins. The report names the join::
+
+    clock_tap_131: met2 wire at (1640.060, 1288.105) to (1640.200, 1290.965), joins clock_gate_145, clock_gate_174
+
+What is left on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under the new reading release 1.0 counts 5,651 for rule 1 (5,691 under the
+strict reading) and 0 for rules 2, 3 and 4. The two readings count different
+shapes: the new one allows jogs inside a cell that the strict one counted,
+and counts stacks on a pin that join another cell. Of the 1,208 lower-layer
+runs on the 244 nets above the gates, 361 stay inside one cell. The others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of run
+     - Runs
+     - Shapes
+   * - joins gates of one tap (``sdlclkp_4`` clock pins)
+     - 212
+     - 2,105
+   * - joins a tap buffer and its gates
+     - 155
+     - 1,514
+   * - joins ``clkbuf_16`` of one stage (root, centre, column)
+     - 63
+     - 822
+   * - joins ``pclk`` tree cells
+     - 5
+     - 32
+   * - leaves the box of its pin's cell
+     - 390 pins
+     - 1,112
+   * - reaches no pin
+     - 17
+     - 66
+
+Most counts are ties between neighbouring pins of one net. The global router
+gives the routing cell (6.9 um) of every pin a guide on the lower layers.
+These guides touch where two pins of a net sit in one routing cell or in
+adjacent ones, so the detailed router can join the pins there instead of
+climbing to met3 at each. The
+``sdlclkp_4`` clock pin is itself on met1, so two gates of one tap, whose
+boxes are typically 2.8 um apart (about one row), are joined by one met1 or
+met2 run. The parallel ``clkbuf_16`` of the root, centre and column stages
+sit side by side (their boxes touch in 50 of those 63 runs), and their inputs
+and outputs are tied on met1.
+
+Where a run stays with one pin, it usually climbs to met3 just outside the
+cell: met2 wires and via2 are 895 of the 1,112 shapes. Of the 389 cell pins,
+238 are within 2 um of their box and 11 are 20 um or more away. At 73% of
+the gate clock pins whose access leaves the box, a via2 landing centred on
+the pin would have another net's met3 within 0.8 um (the doubled spacing),
+against 36% at the gates whose access stays inside. That was measured on the
+final database, so it shows a correlation, not the order in which the router
+placed the wires. Fifteen met2 wires are 20 um or longer, 1,446 um together
+on nine nets. Two of them (548 and 138 um on ``clock_column_32``) follow met2
+guides of the global route (580 and 145 um in ``5_1_grt.odb``). No other net
+above the gates has a lower-layer guide longer than 21 um, so the others,
+among them 214 um on ``clock_column_11``, were made by the detailed router.
+The 17 runs that reach no pin are mostly met2 jogs between two via2 in the
+middle of a met3 route, up to 163 um from any cell of the net.
+
+The next routed run therefore needs every pin of these nets to reach met3
+inside its own cell before the detailed router can tie it to a neighbour.
+Rule 1 fails on release 1.0 under both readings. The figures come from
+``scripts/check_rules.py`` and ``scripts/plant_rule_faults.py`` of this
+change on release 1.0's ``6_final.odb``. No routing was run for this record.

@@ -46,6 +46,10 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
 def inside(a, b):
     return a[0] >= b[0] and a[1] >= b[1] and a[2] <= b[2] and a[3] <= b[3]
 
@@ -285,14 +289,105 @@ def rule_clock():
     print(f"check_rules: rule 1, {len(trunk_nets)} trunk nets under {', '.join(b.getName() for b in roots)}",
           flush=True)
 
+    # Layers below the trunk layers, metal and cut
+    floor = tech.findLayer(CLOCK_LAYERS[0]).getNumber()
+    lower_layers = {layer.getName() for layer in tech.getLayers()
+                    if layer.getType() in ("ROUTING", "CUT") and layer.getNumber() < floor}
+
+    # Judge the lower-layer runs of one net by the cells that they reach
+    # A run is a group of lower-layer wires and vias that touch on a shared
+    # layer. It is allowed where it touches the pins of one cell of the net and
+    # stays inside that cell's placement box. A port's pin shapes stand in for
+    # the box.
+    access = collections.Counter()
+
+    def pin_access(net, items):
+        regions = {}
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            box = inst.getBBox()
+            regions[(inst.getName(), iterm.getMTerm().getName())] = (
+                (box.xMin(), box.yMin(), box.xMax(), box.yMax()), iterm_shapes(iterm), inst.getMaster().getName())
+        for bterm in net.getBTerms():
+            shapes = list(bterm_shapes(bterm))
+            if shapes:
+                box = (min(r[0] for _, r in shapes), min(r[1] for _, r in shapes),
+                       max(r[2] for _, r in shapes), max(r[3] for _, r in shapes))
+                regions[(f"port {bterm.getName()}", None)] = (box, shapes, "port")
+
+        lower = [(index, [(layer, rect) for layer, rect in shapes if layer in lower_layers])
+                 for index, (_, _, shapes) in enumerate(items)]
+        lower = [(index, shapes) for index, shapes in lower if shapes]
+
+        # Join touching shapes into runs
+        parent = list(range(len(lower)))
+
+        def root(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        step = 2 * units
+        grid = collections.defaultdict(list)
+        for node, (_, shapes) in enumerate(lower):
+            for layer, rect in shapes:
+                for gx in range(rect[0] // step, rect[2] // step + 1):
+                    for gy in range(rect[1] // step, rect[3] // step + 1):
+                        for other, other_rect in grid[(layer, gx, gy)]:
+                            if touches(rect, other_rect):
+                                parent[root(node)] = root(other)
+                        grid[(layer, gx, gy)].append((node, rect))
+        runs = collections.defaultdict(list)
+        for node in range(len(lower)):
+            runs[root(node)].append(node)
+
+        counted = []
+        access["runs"] += len(runs)
+        for members in runs.values():
+            shapes = [shape for node in members for shape in lower[node][1]]
+            reached = {name for name, (_, pins, _) in regions.items()
+                       if any(layer == pin_layer and touches(rect, pin_rect)
+                              for layer, rect in shapes for pin_layer, pin_rect in pins)}
+            entered = {name for name, (box, _, _) in regions.items()
+                       if any(overlaps(rect, box) for _, rect in shapes)}
+            cells = sorted({cell for cell, _ in reached | entered})
+            if len(cells) > 1:
+                text = f"joins {', '.join(cells[:3])}{' and more' if len(cells) > 3 else ''}"
+                counted += [(lower[node][0], "join", text, None) for node in members]
+                continue
+            if not reached:
+                distance = min((gap(rect, box) for _, rect in shapes for box, _, _ in regions.values()), default=0)
+                text = f"reaches no pin of the net, {um(distance):.2f} um from the nearest cell of the net"
+                counted += [(lower[node][0], "no_pin", text, None) for node in members]
+                continue
+            key = next(iter(reached))
+            box, _, master = regions[key]
+            name = f"{key[0]}/{key[1]}" if key[1] else key[0]
+            before = len(counted)
+            for node in members:
+                beyond = max(max(box[0] - rect[0], rect[2] - box[2], box[1] - rect[1], rect[3] - box[3], 0)
+                             for _, rect in lower[node][1])
+                if beyond > 0:
+                    counted.append((lower[node][0], "outside", f"{um(beyond):.3f} um outside {name} ({master})",
+                                    (name, master, beyond)))
+            access["clean_runs"] += len(counted) == before
+        return counted
+
     # Check layers and vias of each trunk net
-    # A via below met3 is allowed where its cut lands on a pin of the net, and
-    # metal below met3 only inside the outline of the vias at that pin shape,
-    # which covers the short jogs between stacked vias.
+    # The rule counts lower-layer shapes outside the cell of the pin that they
+    # reach. The strict figure beside it allows a via below met3 only where its
+    # cut lands on a pin of the net, and metal below met3 only inside the
+    # outline of the vias at that pin shape.
     violations = []
     unrouted = []
     off_pin = []
     stray_wires = []
+    strict_nets = collections.Counter()
+    access_layers = collections.Counter()
+    access_pins = collections.Counter()
+    beyond_all = []
+    layer_range = 0
     per_net = collections.Counter()
     trunk_shapes = []
     for net in trunk_nets:
@@ -314,15 +409,15 @@ def rule_clock():
                 continue
             metals = {layer for layer, _ in shapes if tech.findLayer(layer).getType() == "ROUTING"}
             cuts = [rect for layer, rect in shapes if tech.findLayer(layer).getType() == "CUT"]
-            centre = at((cuts[0][0] + cuts[0][2]) // 2, (cuts[0][1] + cuts[0][3]) // 2)
             if "met5" in metals:
+                centre = at((cuts[0][0] + cuts[0][2]) // 2, (cuts[0][1] + cuts[0][3]) // 2)
                 flag(f"via {via_name} to met5 at {centre}")
+                layer_range += 1
             elif metals & set(PIN_ACCESS_LAYERS):
                 pin = next((index for index, pin in enumerate(pins) if any(overlaps(cut, pin) for cut in cuts)), None)
                 if pin is None:
-                    distance = min((gap(cut, pin) for cut in cuts for pin in pins), default=0)
-                    off_pin.append(distance)
-                    flag(f"via {via_name} at {centre}, {um(distance):.2f} um from the nearest pin of the net")
+                    off_pin.append(min((gap(cut, pin) for cut in cuts for pin in pins), default=0))
+                    strict_nets[net.getName()] += 1
                     continue
                 outline = stacks.get(pin, shapes[0][1])
                 for _, rect in shapes:
@@ -333,12 +428,29 @@ def rule_clock():
         for kind, via_name, shapes in items:
             for layer, rect in shapes:
                 if kind == "wire" and layer not in CLOCK_LAYERS:
-                    if layer in PIN_ACCESS_LAYERS and any(inside(rect, outline) for outline in stacks.values()):
+                    if layer in PIN_ACCESS_LAYERS:
+                        if not any(inside(rect, outline) for outline in stacks.values()):
+                            stray_wires.append(rect)
+                            strict_nets[net.getName()] += 1
                         continue
-                    stray_wires.append(rect)
                     flag(f"wire on {layer} from {at(rect[0], rect[1])} to {at(rect[2], rect[3])}")
+                    layer_range += 1
                 elif layer in CLOCK_LAYERS and not (kind == "via" and rect in stack_shapes):
                     trunk_shapes.append((net.getName(), net.getId(), layer, rect))
+
+        # Count the lower-layer shapes outside their pin's cell
+        for index, reason, text, outside in pin_access(net, items):
+            kind, via_name, shapes = items[index]
+            low = [(layer, rect) for layer, rect in shapes if layer in lower_layers]
+            label = f"via {via_name}" if kind == "via" else f"{low[0][0]} wire"
+            rect = low[0][1]
+            flag(f"{label} at {at(rect[0], rect[1])} to {at(rect[2], rect[3])}, {text}")
+            access[reason] += 1
+            access_layers[next((layer for layer, _ in low if tech.findLayer(layer).getType() == "CUT"), low[0][0])] += 1
+            if outside:
+                name, master, beyond = outside
+                access_pins[master if master == "port" else f"{master}/{name.rsplit('/', 1)[-1]}"] += 1
+                beyond_all.append(beyond)
 
     if unrouted and len(unrouted) == len(trunk_nets):
         return None, summary + [f"no trunk net has wires ({len(unrouted)} unrouted), so the rule was not evaluated"], []
@@ -406,13 +518,31 @@ def rule_clock():
         violations.append((name, text))
         per_net[name] += 1
 
-    lines = summary + [f"lower-layer vias off a pin: {len(off_pin)}, of which {sum(d < units for d in off_pin)} "
-                       f"within 1 um of one",
-                       f"wires off met3 and met4 outside a pin's via stack: {len(stray_wires)}",
-                       f"spacing below {SPACING_FACTOR} times the minimum: {len(found)}",
-                       f"nets with violations: {len(per_net)}"]
+    strict = len(off_pin) + len(stray_wires)
+    beyond_all.sort()
+    lines = summary + [f"lower-layer runs: {access['runs']}, of which {access['clean_runs']} reach the pins of one "
+                       f"cell and stay inside its placement box",
+                       f"lower-layer shapes outside the placement box of the cell whose pin they reach: "
+                       f"{access['outside']}",
+                       f"lower-layer shapes in runs that join two cells of the net: {access['join']}",
+                       f"lower-layer shapes in runs that reach no pin of the net: {access['no_pin']}"]
+    if access_layers:
+        lines.append("  by layer: " + ", ".join(f"{name} {count}" for name, count in access_layers.most_common()))
+    if access_pins:
+        lines.append("  outside the box, by master and pin: "
+                     + ", ".join(f"{name} {count}" for name, count in access_pins.most_common()))
+    if beyond_all:
+        lines.append(f"  distance outside the box: median {um(beyond_all[len(beyond_all) // 2]):.3f} um, "
+                     f"largest {um(beyond_all[-1]):.3f} um")
+    lines += [f"wires and vias on met5: {layer_range}",
+              f"spacing below {SPACING_FACTOR} times the minimum: {len(found)}",
+              f"strict reading, for information: {strict} lower-layer shapes not on a via stack standing on a pin "
+              f"({len(off_pin)} vias off a pin, {sum(d < units for d in off_pin)} of them within 1 um of one, "
+              f"{len(stray_wires)} wires outside a pin's via stack) on {len(strict_nets)} nets, so rule 1 would count "
+              f"{strict + layer_range + len(found)} under it",
+              f"nets with violations: {len(per_net)}"]
     lines += [f"  {name}: {count}" for name, count in per_net.most_common(args.listed)]
-    return len(violations), lines, violations
+    return len(violations), lines, violations, strict + layer_range + len(found)
 
 
 # Rule 2: placement padding
@@ -626,7 +756,7 @@ results[4] = rule_met5()
 
 # Write the report
 titles = {
-    1: "clock trunks on met3 and met4 at double spacing, vias only at pins",
+    1: "clock trunks on met3 and met4 at double spacing, lower layers only in the cell of their pin",
     2: "one site of padding beside every flip-flop and every cell with five or more signal pins",
     3: "every fourth met4 track free outside the macros and their pin-access bands",
     4: "no signal or clock net on met5",
@@ -651,6 +781,8 @@ for rule in (1, 2, 3, 4):
     else:
         failed |= count != 0
         report.append(f"{rule:<4}  {count:>5}  {'PASS' if count == 0 else 'FAIL'}    {titles[rule]}")
+if len(results[1]) > 3:
+    report.append(f"Rule 1 under the strict reading (via stacks on the pin shapes), for information: {results[1][3]}")
 for rule in (1, 2, 3, 4):
     count, lines, offenders = results[rule][:3]
     report += ["", f"Rule {rule}: {titles[rule]}",
@@ -668,6 +800,6 @@ report += ["", f"Result: {'FAIL' if failed else 'PASS'}"]
 
 with open(args.report, "w") as handle:
     handle.write("\n".join(report) + "\n")
-print("\n".join(report[:9]), flush=True)
+print("\n".join(report[:report.index("") + 7]), flush=True)
 print(f"check_rules: {'FAIL' if failed else 'PASS'}, report in {args.report}", flush=True)
 sys.exit(1 if failed else 0)

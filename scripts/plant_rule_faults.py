@@ -54,6 +54,115 @@ x = on_grid(core.xMin() + 40 * units, met2.getPitch(), met2.getOffset())
 y = on_grid((core.yMin() + core.yMax()) // 2, 340, 170)
 add_segment(clock.getNet(), "met2", x, y, x, y + 10 * units)
 
+# Rule 1: a met2 run that joins the pin stacks of two clock cells on one net.
+# Each stack is taken from a group of touching lower-layer shapes that lies
+# inside its own cell, so that the two were apart before. Two cells that share
+# an edge are preferred, and the run crosses that edge, so that it stays
+# inside the two placement boxes together but in neither alone.
+def lower_items(net):
+    found = []
+    if net.getWire() is None:
+        return found
+    floor = tech.findLayer("met3").getNumber()
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                shapes = [(box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                          for box in via.getBoxes()]
+            else:
+                shapes = [(shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))]
+            shapes = [(layer.getName(), rect) for layer, rect in shapes if layer.getNumber() < floor]
+            if shapes:
+                found.append(shapes)
+    return found
+
+
+def touching(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+# Group wires and vias that touch on a shared layer
+def groups_of(items):
+    group = list(range(len(items)))
+    for index, shapes in enumerate(items):
+        for other in range(index):
+            if any(layer == other_layer and touching(rect, other_rect)
+                   for layer, rect in shapes for other_layer, other_rect in items[other]):
+                old, new = group[other], group[index]
+                group = [new if value == old else value for value in group]
+    found = collections.defaultdict(list)
+    for index, value in enumerate(group):
+        found[value] += items[index]
+    return list(found.values())
+
+
+def box_of(inst):
+    box = inst.getBBox()
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def contained(rect, box):
+    return box[0] <= rect[0] and box[1] <= rect[1] and rect[2] <= box[2] and rect[3] <= box[3]
+
+
+# Rank a pair by the gap between the boxes, then by the length of the shared edge
+def rank(first, second):
+    a, b = box_of(first), box_of(second)
+    gap = max(b[0] - a[2], a[0] - b[2], 0) + max(b[1] - a[3], a[1] - b[3], 0)
+    shared = max(min(a[2], b[2]) - max(a[0], b[0]), min(a[3], b[3]) - max(a[1], b[1]))
+    return gap, -shared
+
+
+pair = None
+for net in sorted(block.getNets(), key=lambda net: net.getName()):
+    loads = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()
+             and re.search(r"__(clkbuf|sdlclkp)", iterm.getInst().getMaster().getName())]
+    if len(loads) < 2 or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    groups = groups_of(lower_items(net))
+    stacks = {}
+    for inst in loads:
+        box = box_of(inst)
+        inner = [shapes for shapes in groups if all(contained(rect, box) for _, rect in shapes)]
+        stacks[inst.getName()] = next((rect for shapes in inner for layer, rect in shapes if layer == "met2"), None)
+    ready = [inst for inst in loads if stacks[inst.getName()]]
+    for index, first in enumerate(ready):
+        for second in ready[index + 1:]:
+            if pair is None or rank(first, second) < pair[0]:
+                pair = (rank(first, second), net, first, second,
+                        [stacks[first.getName()], stacks[second.getName()]])
+    if pair and pair[0][0] == 0 and -pair[0][1] >= units:
+        break
+if pair is None:
+    sys.exit("plant: no two clock cells with separate met2 pin stacks on one net")
+(distance, shared), net, first, second, ends = pair
+
+# Draw the run from one stack across the middle of the shared edge (or of the
+# gap) to the other
+a, b = box_of(first), box_of(second)
+middle = on_grid((max(a[0], b[0]) + min(a[2], b[2])) // 2, 10)
+(xa, ya), (xb, yb) = [((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2) for rect in ends]
+points = [(xa, ya), (middle, ya), (middle, yb), (xb, yb)]
+points = [point for index, point in enumerate(points) if index == 0 or point != points[index - 1]]
+encoder = odb.dbWireEncoder()
+encoder.append(net.getWire())
+encoder.newPath(met2, "ROUTED")
+for x, y in points:
+    encoder.addPoint(x, y)
+encoder.end()
+print(f"plant: met2 run on {net.getName()} through "
+      + ", ".join(f"({um(x):.3f}, {um(y):.3f})" for x, y in points)
+      + f" um, joining the met2 of {first.getName()} and {second.getName()} "
+      f"({first.getMaster().getName()}, {second.getMaster().getName()}), {um(distance):.2f} um apart, "
+      f"sharing {um(max(-shared, 0)):.2f} um of edge", flush=True)
+
 # Rule 2: move a cell against a flip-flop's east side, taking out the filler
 # between them
 flop_pattern = re.compile(r"__(s?e?df|dfr|dfs|dfx|edf)")
