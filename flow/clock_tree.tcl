@@ -4,14 +4,17 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Tree sizes, in um where a length
-set ::clock_columns 8
+# Tree sizes, in um where a length. Every net has one driver. The four
+# levels of halves, the root and the feed's second cell are inverters, so
+# that each path from the port to a gate has six inversions.
 set ::clock_leaf_sinks 8
 set ::clock_leaf_span 80
 set ::clock_tap_gates 10
-set ::clock_tap_span 300
-set ::clock_column_taps 8
-set ::clock_column_span 900
+set ::clock_tap_span 250
+set ::clock_tree_fanouts {2 2 2 2}
+set ::clock_tree_master clkinv_16
+set ::clock_root_master clkinv_16
+set ::clock_feed_master clkinv_16
 set ::clock_margin 15
 
 proc clock_master {name} {
@@ -88,15 +91,9 @@ proc clock_mean {items index} {
   return [expr {$sum / [llength $items]}]
 }
 
-proc clock_column {x} {
-  set core [[ord::get_db_block] getCoreArea]
-  set width [expr {double([$core xMax] - [$core xMin]) / $::clock_columns}]
-  return [expr {min($::clock_columns - 1, max(0, int(($x - [$core xMin]) / $width)))}]
-}
-
 # Drive the sinks of a gate from copies of it, each with at most eight
 # sinks within 80 um, so that the gates are the tree's leaves. Return the
-# copies as {inst x y column}. The first copy is the original gate. A
+# copies as {inst x y}. The first copy is the original gate. A
 # balance gate, for sinks without an enable, is a copy with its enable tied
 # high, so that its delay matches the enabled gates at every corner.
 proc clock_gate_copies {gate sinks} {
@@ -135,7 +132,7 @@ proc clock_gate_copies {gate sinks} {
       $iterm disconnect
       $iterm connect $output
     }
-    lappend copies [list $inst $x $y [clock_column $x]]
+    lappend copies [list $inst $x $y]
   }
   return $copies
 }
@@ -184,14 +181,43 @@ proc clock_branches {root} {
   return $copies
 }
 
-# Place a stage of parallel clkbuf_16 that drives a new net
-proc clock_stage {name x y count input} {
+# Place a clkbuf_16 that drives a new net
+proc clock_stage {name x y input} {
   set output [clock_net $name]
-  set width [[clock_master clkbuf_16] getWidth]
-  for {set index 0} {$index < $count} {incr index} {
-    clock_cell clkbuf_16 ${name}_$index [expr {$x + $index * $width}] $y [list A $input X $output]
-  }
+  clock_cell clkbuf_16 ${name}_0 $x $y [list A $input X $output]
   return $output
+}
+
+# Clock input of a tree cell: CLK of a gate, A of a buffer
+proc clock_input {inst} {
+  if {[clock_is_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Output pin of a buffer or an inverter
+proc clock_output {master} {
+  return [expr {[string match *inv* $master] ? "Y" : "X"}]
+}
+
+# Drive each group of cells {inst x y} from a new cell at the group's
+# centre, and return the new cells in the same form
+proc clock_level {items count span name master} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffers {}
+  foreach group [clock_split $items $count [expr {$span * $units}]] {
+    set index [llength $buffers]
+    set x [clock_mean $group 1]
+    set y [clock_mean $group 2]
+    set net [clock_net ${name}_$index]
+    set inst [clock_cell $master ${name}_buffer_$index $x $y [list [clock_output $master] $net]]
+    foreach item $group {
+      [clock_input [lindex $item 0]] connect $net
+    }
+    lappend buffers [list $inst $x $y]
+  }
+  return $buffers
 }
 
 set ::clock_gate_count 0
@@ -236,50 +262,118 @@ set bottom_of_north_row [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox
 set band_y [expr {($top_of_south_row + $bottom_of_north_row) / 2}]
 set margin [expr {$::clock_margin * $units}]
 
-# Build the core clock's branches, then the trunk: two clkbuf_16 at the
-# port, eight at the centre of the middle band, four for each column on the
-# band, and taps with at most ten gates within
-# 300 um each
+# Band of a point: south of the ambient banks, between the rows, or north
+# of the histogram banks
+proc clock_band {y} {
+  if {$y < $::clock_south_row_top} {
+    return south
+  }
+  if {$y > $::clock_north_row_bottom} {
+    return north
+  }
+  return middle
+}
+set ::clock_south_row_top $top_of_south_row
+set ::clock_north_row_bottom $bottom_of_north_row
+
+# Split cells {inst x y} into parts of equal count, halving across the
+# longer side of each part in turn
+proc clock_parts {items count} {
+  set parts [list $items]
+  while {[llength $parts] < $count} {
+    set next {}
+    foreach part $parts {
+      if {[llength $part] < 2} {
+        lappend next $part
+        continue
+      }
+      set xs [lmap item $part {lindex $item 1}]
+      set ys [lmap item $part {lindex $item 2}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $part]
+      set half [expr {[llength $sorted] / 2}]
+      lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    if {[llength $next] == [llength $parts]} {
+      break
+    }
+    set parts $next
+  }
+  return $parts
+}
+
+# Build the levels of the tree above the taps, from the top, each cell
+# driving the given number of cells of the level below. Each new cell sits
+# at the centre of the cells that it drives. Return the top level's cells.
+proc clock_levels {items fanouts name} {
+  if {[llength $fanouts] == 0} {
+    return $items
+  }
+  set parts [clock_parts $items [lindex $fanouts 0]]
+
+  # Give the taps of each band a cell of their own at the lowest level, so
+  # that no net crosses a row of banks to its taps
+  if {[llength $fanouts] == 1} {
+    set by_band [dict create]
+    foreach part $parts {
+      foreach item $part {
+        dict lappend by_band [list $part [clock_band [lindex $item 2]]] $item
+      }
+    }
+    set parts [dict values $by_band]
+  }
+  set cells {}
+  foreach part $parts {
+    set below [clock_levels $part [lrange $fanouts 1 end] ${name}_[llength $cells]]
+    set x [clock_mean $below 1]
+    set y [clock_mean $below 2]
+    set net [clock_net ${name}_[llength $cells]]
+    set inst [clock_cell $::clock_tree_master ${name}_[llength $cells]_cell $x $y [list Y $net]]
+    foreach item $below {
+      [clock_input [lindex $item 0]] connect $net
+    }
+    lappend cells [list $inst $x $y]
+  }
+  return $cells
+}
+
+# Build the core clock's gates, taps of at most ten gates within 250 um,
+# and a tree of halves above the taps, each level an inverter a net, with
+# the root at the gates' centre on the band
 set port_net [[$block findBTerm clk] getNet]
 set copies [clock_branches $port_net]
-set by_column [dict create]
-foreach copy $copies {
-  dict lappend by_column [lindex $copy 3] $copy
+set gates $copies
+set taps [clock_level $gates $::clock_tap_gates $::clock_tap_span clock_tap clkbuf_16]
+set top [clock_levels $taps $::clock_tree_fanouts clock_tree]
+set root_x [clock_mean $gates 1]
+set root_net [clock_net clock_root]
+set root_inst [clock_cell $::clock_root_master clock_root_buffer $root_x $band_y [list [clock_output $::clock_root_master] $root_net]]
+foreach item $top {
+  [clock_input [lindex $item 0]] connect $root_net
 }
+
+set counts [list [llength $gates] [llength $taps]]
+
+# Feed the root from the port through the channel between the middle
+# ambient banks, with one clkbuf_16 at the port and one in the south band
+set root_input [clock_net clock_feed_south]
+[$root_inst findITerm A] connect $root_input
+set feed_input [clock_net clock_feed_port]
+clock_cell $::clock_feed_master clock_feed_south_buffer [expr {$root_x - 470 * $units}] [expr {$top_of_south_row / 2}] \
+  [list A $feed_input [clock_output $::clock_feed_master] $root_input]
 set port_box [[$block findBTerm clk] getBBox]
-set root [clock_stage clock_trunk_root [expr {[$port_box xMax] + $margin}] [$port_box yMin] 2 $port_net]
-set centre [clock_stage clock_trunk_centre [expr {([$core xMin] + [$core xMax]) / 2}] $band_y 8 $root]
-set taps {}
-set drivers 0
-dict for {column column_copies} $by_column {
-  set column_taps {}
-  foreach group [clock_split $column_copies $::clock_tap_gates [expr {$::clock_tap_span * $units}]] {
-    set index [llength $taps]
-    set tap_net [clock_net clock_tap_$index]
-    set tap [clock_cell clkbuf_16 clock_tap_buffer_$index [clock_mean $group 1] [clock_mean $group 2] [list X $tap_net]]
-    foreach copy $group {
-      [[lindex $copy 0] findITerm CLK] connect $tap_net
-    }
-    lappend taps [list $tap [clock_mean $group 1] [clock_mean $group 2]]
-    lappend column_taps [list $tap [clock_mean $group 1] [clock_mean $group 2]]
-  }
-  foreach group [clock_split $column_taps $::clock_column_taps [expr {$::clock_column_span * $units}]] {
-    set driver_net [clock_stage clock_column_$drivers [clock_mean $group 1] $band_y 2 $centre]
-    foreach tap $group {
-      [[lindex $tap 0] findITerm A] connect $driver_net
-    }
-    incr drivers
-  }
-}
-puts "Clock clk: [llength $taps] taps"
+clock_cell clkbuf_16 clock_feed_port_buffer [expr {[$port_box xMax] + $margin}] [$port_box yMin] \
+  [list A $port_net X $feed_input]
+puts "Clock clk: [join $counts { / }] cells a level from the gates up"
 
 # Build the APB clock's branches on one tap, fed from the port through a
 # chain of delay cells that flow/clock_balance.tcl sizes
 set port_net [[$block findBTerm pclk] getNet]
 set copies [clock_branches $port_net]
 set port_box [[$block findBTerm pclk] getBBox]
-set root [clock_stage pclk_trunk_root [$port_box xMin] [expr {[$port_box yMax] + $margin}] 1 $port_net]
-set tap [clock_stage pclk_tap [clock_mean $copies 1] [clock_mean $copies 2] 1 $root]
+set root [clock_stage pclk_trunk_root [$port_box xMin] [expr {[$port_box yMax] + $margin}] $port_net]
+set tap [clock_stage pclk_tap [clock_mean $copies 1] [clock_mean $copies 2] $root]
 foreach copy $copies {
   [[lindex $copy 0] findITerm CLK] connect $tap
 }

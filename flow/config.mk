@@ -83,10 +83,12 @@ export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 export ENABLE_DPO = 0
 
 # Clock tree
-# flow/clock_tree.tcl builds both trees from the legal placement: the core
-# clock's trunk, a tap for each of eight columns, the clock gates copied by
-# column with balance gates for the registers without an enable, and one
-# level of leaf buffers. flow/cts_setup.tcl keeps the tree builder off.
+# flow/clock_tree.tcl builds both trees from the legal placement, one driver
+# a net: the clock gates copied near their registers with balance gates for
+# the registers without an enable, taps, four levels of inverters that halve
+# the taps, a root at the gates' centre and a feed from the port.
+# flow/cts_setup.tcl keeps the tree builder off, and flow/clock_skew.tcl in
+# the repair step sizes the tree's cells to balance it.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/cts_setup.tcl
 export POST_CTS_TCL = flow/cts_repair.tcl
@@ -107,10 +109,17 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Detailed route
 # Stop at the 40th iteration, converged or not. The release 1.0 run stopped
 # at the 20th with two met4 spacing violations at a bank's edge, which the
-# same routes cleared in their 23rd. The antennas left after detailed routing
-# are counted, not repaired: the repair's incremental route stopped on a
-# clock net with a heap underflow (GRT-0183) in this flow.
+# same routes cleared in their 23rd.
+# flow/antenna_repair.tcl repairs the antennas, then slews, loads and hold in
+# both modes on the global routes, with margins (% and ns) for the step from
+# their estimate to extracted wire (runs/long_nets.rst). The antennas left
+# after detailed routing are counted, not repaired: the flow's repair there
+# stopped with a heap underflow (GRT-0183) in its incremental route, and on
+# release 1.0's routed database it crashed while placing diodes.
 export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
+export BGS_ROUTED_SLEW_MARGIN = 35
+export BGS_ROUTED_CAP_MARGIN = 35
+export BGS_ROUTED_HOLD_MARGIN = 0.15
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -5,9 +5,10 @@
 # SDC_FILE by this stage, so the path comes under its own name.
 set ::clock_tree_built 1
 read_sdc $::env(BGS_SDC_FILE)
-set_wire_rc -clock -layer met4
+set_wire_rc -clock -layers {met3 met4}
 
-# Delay the APB clock to the core clock's arrival
+# Balance the core clock by sizing, then delay the APB clock to its arrival
+source flow/clock_skew.tcl
 source flow/clock_balance.tcl
 source flow/padding.tcl
 detailed_placement

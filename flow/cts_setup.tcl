@@ -3,9 +3,10 @@
 # Pad the flip-flops and large cells before this step's legalization
 source flow/padding.tcl
 
-# Estimate clock wires on met4, where they are routed, rather than on the
-# platform's met5
-set_wire_rc -clock -layer met4
+# Estimate clock wires on met3 across and met4 up and down, where they are
+# routed. The platform's met3 alone, or met4 alone as in release 1.0, put
+# the tree 0.5 ns earlier than its global routes (runs/clock_tree.rst).
+set_wire_rc -clock -layers {met3 met4}
 
 # Build both clock trees by script from the legal placement
 source flow/clock_tree.tcl

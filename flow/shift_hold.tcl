@@ -12,7 +12,7 @@ read_liberty -corner slow $::env(BGS_MACRO_LIB)
 read_liberty -corner fast $::env(BGS_MACRO_LIB)
 read_db $::env(BGS_CTS_ODB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set_wire_rc -clock -layer met4
+set_wire_rc -clock -layers {met3 met4}
 set ::clock_tree_built 1
 read_sdc flow/bgs_shift.sdc
 estimate_parasitics -placement

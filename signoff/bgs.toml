@@ -157,7 +157,3 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned; the bridge decodes apb_paddr[11:2] as the interface description states"
 
-[[allow]]
-what = "drivers"
-names = ["clock_trunk_*", "clock_column_*"]
-reason = "the trunk's root and centre stages and each column driver are two to eight clkbuf_16 in parallel, with one input net and one output net, as the clock plan sets out"
