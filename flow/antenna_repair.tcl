@@ -1,11 +1,13 @@
-# Antenna repair before detailed routing
+# Repairs before detailed routing
 
 # Pad the flip-flops and large cells, since the repair legalizes its diodes
 # in this session
 source flow/padding.tcl
 
 # Repair in a session of its own, from the saved global routes, which have
-# no overflow. Its incremental route gets no allowance for overflow either.
+# no overflow. The antenna repair's incremental route gets no allowance for
+# overflow either. The later repairs' incremental routes do, since each of
+# them ended with overflow (GRT-0116) after legalization.
 
 # Keep diodes off the clock nets. The repair cannot skip a net (it stops on a
 # dont_touch net and crashes on a special one), so every call, the flow's
@@ -51,4 +53,64 @@ repair_antennas -iterations 5 -ratio_margin 30
 # can still leave one against a padded cell.
 detailed_placement
 check_placement -verbose
+
+# Use the flow's cells and the built tree's clocks
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# Repair slews and loads with the diodes in place. The repairs before and
+# after the first route see the nets before the antenna repair adds diodes
+# and moves their wires, and each incremental route can move other nets, so
+# the repair runs again until a pass changes nothing. The clock nets' misses
+# are left to the tree's own repair. The margins cover the step from the
+# global routes' estimate to extracted wire (runs/long_nets.rst).
+set misses -1
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "Design repair pass $pass: $slews slew and $loads capacitance misses on the global routes"
+  if {$slews + $loads == $misses} {
+    break
+  }
+  set misses [expr {$slews + $loads}]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(BGS_ROUTED_SLEW_MARGIN) \
+    -cap_margin $::env(BGS_ROUTED_CAP_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
+
+# Repair hold in both modes on the global routes. The flow's constraints free
+# scan_en, so shift paths are timed with them, and the clock crossings, which
+# only the shift mode times for hold, get their check back for the repair.
+# The margin covers the step from the global routes' estimate to extracted
+# wire, up to 0.155 ns at tt and 0.111 ns at ff on release 1.0's shift
+# endpoints, where the flow times only ss and ff (runs/long_nets.rst).
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+estimate_parasitics -global_routing
+puts "Hold in both modes before the repair:"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(BGS_ROUTED_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "Hold in both modes after the repair:"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Restore the crossings' exceptions and check the placement
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+check_placement -verbose
+
+# Report what is left on the global routes
+estimate_parasitics -global_routing
+puts "Electrical misses on the global routes:"
+report_check_types -max_slew -max_capacitance -violators -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

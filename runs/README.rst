@@ -165,4 +165,13 @@ not yet committed.
      - 0
      - 332,484
      - release_1_0.rst, power_workload.rst
-
+   * - repairs before detailed routing, on release 1.0's tree (working tree)
+     - 824d264
+     - global route and the repairs before detailed routing
+     - -0.177 (global-route estimate)
+     - -1.69 (estimate)
+     - +0.150 func and shift (estimate); shift +0.236 at tt
+     - 0 on the first route; later incremental routes not counted
+     - -
+     - not measured
+     - long_nets.rst
