@@ -25,3 +25,8 @@ puts "Antenna check: [llength $clock_violations] clock nets over the ratio on th
 foreach name $clock_violations {
   puts "  $name"
 }
+
+# Report the core clock's stages on the global routes
+estimate_parasitics -global_routing
+source flow/clock_stages.tcl
+clock_stage_table

@@ -31,3 +31,7 @@ puts $file "Farthest clk register (largest x + y, [expr {$farthest_reach / $unit
 puts $file "Latest clk register: [get_full_name $latest], arrival $latest_arrival ns at the slow corner"
 close $file
 exec cat $clock_report
+
+# Report the core clock's stages on the placement's estimate
+source flow/clock_stages.tcl
+clock_stage_table

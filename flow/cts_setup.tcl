@@ -20,3 +20,12 @@ if {[info commands ::clock_tree_synthesis_stock] eq ""} {
     puts "Clock trees built by flow/clock_tree.tcl; the tree builder is not run"
   }
 }
+
+# Keep the flow's inverter cloning off too. It would copy each of the tree's
+# inverters next to each of its loads and remove the tree's levels.
+if {[info commands ::repair_clock_inverters_stock] eq ""} {
+  rename ::repair_clock_inverters ::repair_clock_inverters_stock
+  proc ::repair_clock_inverters {args} {
+    puts "Clock trees built by flow/clock_tree.tcl; the inverters are not cloned"
+  }
+}
