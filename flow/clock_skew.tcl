@@ -6,9 +6,9 @@
 # the latest one and the slews hold. A new size changes the wire estimate of
 # its nets, so each size is tried on all the cells of a level at once,
 # timed once, and taken back where it overshoots.
-set clock_margin 0.03
-set clock_pin_slew_limit 0.22
-set clock_node_slew_limit 0.40
+set ::clock_margin 0.03
+set ::clock_pin_slew_limit 0.22
+set ::clock_node_slew_limit 0.40
 set clock_sizes {
   inverter {clkinv_16 clkinv_8 clkinv_4 clkinv_2 clkinv_1}
   buffer {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
@@ -97,7 +97,7 @@ foreach depth [lrange $depths 1 end] {
       set sizes [dict get $clock_sizes [cell_family $cell]]
       set size [string range [get_property [get_cells $cell] ref_name] 17 end]
       set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-      if {$next ne "" && [gate_arrival $gates] < $latest - 2 * $clock_margin} {
+      if {$next ne "" && [gate_arrival $gates] < $latest - 2 * $::clock_margin} {
         lappend tried [list $cell $gates $size]
         swap_master $cell $next
       }
@@ -113,7 +113,7 @@ foreach depth [lrange $depths 1 end] {
       set passed {}
       foreach trial $kept {
         lassign $trial cell gates size
-        if {[gate_arrival $gates] > $latest - $clock_margin || ![slew_holds $cell]} {
+        if {[gate_arrival $gates] > $latest - $::clock_margin || ![slew_holds $cell]} {
           swap_master $cell $size
         } else {
           lappend passed $trial
