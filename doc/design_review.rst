@@ -12,7 +12,10 @@ findings of the review of the clock tree built by script and of clock gating
 throughout, which changed the plan's clocking after RTL freeze. Any later
 change to the architecture gets the same review and adds its rows here.
 MU-1 and MU-2 are the two mutants that survived the sign-off's mutant check
-on release 1.0, with the test or proof that now covers each.
+on release 1.0, with the test or proof that now covers each. CK-1 to CK-8
+are the findings of the review of the core clock tree with one driver a net,
+which replaced release 1.0's parallel trunk; the reviewer had the
+requirements and the changed plan only.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -334,3 +337,85 @@ see the case covered.
        address and data with the enable). A copy with ``match_write_q`` stuck
        at 0 must fail in the same run. ``+test=resets`` gives ``rst_n`` in
        mid-traffic with an event beat waiting for the release.
+   * - CK-1
+     - serious
+     - The latest sink arrives 3.92 ns after the port (derated) on the
+       placement, against 3.5 ns, while the earliest takes 3.24 ns through
+       the same nine cells, so the cells alone do not set the floor. The
+       register file near the clock pin gets its clock from the root at the
+       centre and back across the ambient row.
+     - Not met. The plan states the stage budget and where the slowest paths
+       lose time (the long level-3 and level-4 nets, the 1.38 ns feed). A
+       branch of the south band from the feed was tried (trial 32) and made
+       the spread worse. The insertion miss stands in signoff/pending with
+       its figure.
+     - ``scripts/check_clock.py`` at ss names the latest sink; the stage
+       report of the clock tree step and of global routing
+       (runs/clock_tree.rst)
+   * - CK-2
+     - serious
+     - The balance could delay the latest gate: a resized cell changes its
+       parent's load and its own pins' wire estimate, and the latest path
+       needs a tap of at least 0.597 ns.
+     - The balance times every gate of the tree after each round, takes a
+       round back that delays the latest gate by more than 20 ps, and stops
+       the flow if the latest gate ends more than 20 ps later than it began.
+       The release 1.1 trial logged 3.945 ns before and 3.915 ns after.
+     - The clock tree step's log (``Clock balance`` lines)
+   * - CK-3
+     - serious
+     - The tree is balanced on the placement's estimate with small margins,
+       and level-3 nets to the south band or the north channel detour
+       through the channels after routing; shift-mode hold is repaired
+       before routing.
+     - Clock wires are estimated on met3 and met4, which the global routes
+       matched within 0.05 ns a stage on trial 47. Hold in both modes is
+       repaired again on the global routes with a 0.15 ns margin
+       (runs/long_nets.rst). The tree is not balanced again after routing.
+     - ``scripts/check_clock.py`` on the routed database at ss, tt and ff in
+       both modes; the stage reports at the clock tree step and at global
+       routing
+   * - CK-4
+     - minor
+     - The port net's slew is 0.478 ns, over the 0.40 ns that the balance
+       allows inside the tree, and no script measures the slew at every
+       pin of the tree.
+     - No change. The 0.40 ns applies to the cells that the balance resizes.
+       The SDC sets no clock-path slew limit, so the 1.0 ns limit of every
+       pin applies, which the sign-off's electrical check measures at each
+       corner, and the sign-off's clocks check holds the clock pins to
+       150 ps at tt.
+     - Sign-off electrical and clocks checks
+   * - CK-5
+     - minor
+     - Rule 1 counted from "the root", which now names the inverter at the
+       centre, so read literally it left out the port and feed nets and the
+       ``pclk`` tree.
+     - The rule counts from the ``clk`` and ``pclk`` ports. The check walks
+       the trees from the ports.
+     - ``scripts/check_rules.py`` rule 1 on the routed database
+   * - CK-6
+     - minor
+     - The falling edges at the SRAM clock pins are judged but not balanced,
+       and the plan did not say from which edge they are measured.
+     - The arrival at a falling-edge pin is measured from the falling edge of
+       ``clk`` at the port. The falling edge passes the same cells, so its
+       spread follows the rising edge's.
+     - ``scripts/check_clock.py`` names the edge of the earliest and latest
+       sink
+   * - CK-7
+     - minor
+     - The ``hist_`` output budget of 6.9 ns ignores about 3.9 ns of clock
+       latency.
+     - No change. The port budgets count from the mean clock arrival at the
+       registers, and the sign-off holds the port registers within 300 ps of
+       that mean.
+     - Sign-off slack and clocks checks (port skew)
+   * - CK-8
+     - minor
+     - The balance sizes and checks slews at ss only, so the spread and the
+       clock pin slew at tt and ff are not seen by it.
+     - No change to the balance. The clock check measures the tree skew at
+       ss, tt and ff, and the sign-off's clocks check the clock pin slew at
+       tt.
+     - ``scripts/check_clock.py`` at tt and ff

@@ -548,73 +548,147 @@ Clocking
 --------
 
 Both clock trees are built by ``flow/clock_tree.tcl`` from the legal
-placement, with no tree builder. Every register and SRAM clock pin hangs on a
-clock gate, and the gates are the tree's leaves. Each gate is copied so that
-every copy drives at most eight sinks within 80 um, and registers without an
-enable hang on balance gates of the same cell with the enable tied high, so
-that every sink sees the same cells at every corner. The SRAM clock pins are
-sinks of balance gates like the registers beside them.
+placement, with no tree builder, and every clock net has one driver. Every
+register and SRAM clock pin hangs on a clock gate, and the gates are the
+tree's leaves. Each gate is copied so that every copy drives at most eight
+sinks within 80 um, and registers without an enable hang on balance gates of
+the same cell with the enable tied high, so that every sink sees the same
+cells at every corner. The SRAM clock pins are sinks of balance gates like
+the registers beside them, each within 80 um of its gate.
 
-The core clock enters at the southwest corner. Above the gates it has five
-stages:
+The core clock enters at the southwest corner. Above the gates it has nine
+stages, and every path from the ``clk`` pin to a gate passes one cell of each:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cells
-     - Load
+     - Placement and load
+   * - port
+     - one ``clkbuf_16`` beside the ``clk`` pin
+     - the feed along the south band, about 1.4 mm
+   * - feed
+     - one ``clkinv_16`` in the south band
+     - the feed up the channel between the middle ambient banks to the root
    * - root
-     - two ``clkbuf_16`` in parallel beside the ``clk`` pin
-     - the wire to the centre of the middle band, about 2.1 mm
-   * - centre
-     - eight ``clkbuf_16`` in parallel at the centre of the middle band
-     - the column drivers along the band
-   * - column
-     - two ``clkbuf_16`` in parallel on the band for every eight taps of one
-       of eight columns, within 900 um
-     - taps up and down the column
+     - one ``clkinv_16`` at the centre of the gates, on the middle band
+     - the two cells of the first level
+   * - levels 1 to 4
+     - ``clkinv_16``, each at the centre of the cells that it drives
+     - two cells of the level below, found by halving the taps of the
+       level's part across its longer side into equal counts; at level 4
+       the taps of each band get a cell of their own, so that no net
+       crosses a row of banks to its taps
    * - tap
-     - one ``clkbuf_16`` for every ten gates of a column within 300 um
+     - one ``clkbuf_16`` for every ten gates within 250 um
      - the gates
    * - gate
      - ``sdlclkp_4``
      - at most eight sinks within 80 um
 
-Every sink therefore has the same six cells between the port and its clock
-pin, and the spread comes from the wires and loads of each stage. The budget
-at the slow corner, with the 5% late derate, is 2.2 ns to the tap inputs,
-0.5 ns for the tap and 0.45 ns for the gate, 3.15 ns in all against the
-3.5 ns limit, with 0.35 ns left for the difference between the placement's
-wire estimate and the routed wires. The tree skew budget is 0.5 ns at
-placement against the 0.7 ns limit. The gates' loads are sized for the 150 ps
-clock pin slew at the typical corner.
+The six inverters give every path an even count, so the gates see the
+rising edge of ``clk``. Inverters serve the long nets above the taps because
+a ``clkinv_16`` switches a load about 0.7 ns/pF faster than a ``clkbuf_16``
+does with 1.1 ns/pF, with about half the intrinsic delay, at the slow
+corner. ``flow/clock_skew.tcl`` then balances the tree by sizing. Level by
+level from the root, each cell whose gates the clock reaches more than
+60 ps before the latest gate gets a smaller cell of its kind, as long as its
+gates stay at least 30 ps before the latest, the slew at the clock pins
+stays at most 0.22 ns and the slew inside the tree at most 0.40 ns (ss).
+Taps can end as delay buffers (``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``),
+and gates as ``sdlclkp_2`` or ``sdlclkp_1``. Each size is tried on every
+candidate of a level at once and taken back where it overshoots, and the
+check repeats until no size is taken back, because taking a size back loads
+the parent net again.
 
-The clock budget measured on the placement of the run named in
-runs/clock_tree.rst (slow corner, clock wires estimated on met4):
+Clock wires are estimated on met3 across and met4 up and down (``set_wire_rc
+-clock -layers {met3 met4}``) in the clock tree step. Estimated on met4
+alone, as release 1.0 did, the tree came out 0.5 ns earlier than on its
+global routes.
+
+The stages after the clock tree step on the placement of the run named in
+runs/clock_tree.rst (slow corner, 5% late derate, rising edge of ``clk``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage output
-     - Arrival (ns)
-   * - port driver (``buf_2``)
-     - 0.13
+   * - Stage
+     - Cells
+     - Longest net (um)
+     - Largest load (pF)
+     - Delay (ns)
+     - Output slew (ns)
+   * - port
+     - 1 ``clkbuf_16``
+     - 1,370
+     - 0.311
+     - 0.557
+     - 0.478
+   * - feed
+     - 1 ``clkinv_16``
+     - 1,225
+     - 0.254
+     - 0.444
+     - 0.294
    * - root
-     - 0.60
-   * - centre
-     - 1.32
-   * - column
-     - 2.07 to 2.20
+     - 1 ``clkinv_16``
+     - 1,015
+     - 0.289
+     - 0.378
+     - 0.294
+   * - level 1
+     - 2 ``clkinv_16``
+     - 682
+     - 0.186
+     - 0.294 to 0.302
+     - 0.203 to 0.213
+   * - level 2
+     - 4 ``clkinv_16``
+     - 901
+     - 0.244
+     - 0.285 to 0.299
+     - 0.222 to 0.244
+   * - level 3
+     - 8, of which 2 smaller
+     - 1,523
+     - 0.382
+     - 0.276 to 0.429
+     - 0.197 to 0.396
+   * - level 4
+     - 24, of which 17 smaller
+     - 1,239
+     - 0.290
+     - 0.123 to 0.429
+     - 0.066 to 0.309
    * - tap
-     - 2.33 to 2.68
-   * - gate, at the clock pins
-     - 2.67 to 3.09
+     - 169, of which 162 smaller
+     - 247
+     - 0.092
+     - 0.256 to 0.855
+     - 0.092 to 0.210
+   * - gate
+     - 998, of which 909 smaller
+     - 90
+     - 0.039
+     - 0.255 to 0.485
+     - 0.063 to 0.220
+
+The latest gate is then 3.92 ns from the port with the late derate, against
+the 3.5 ns limit, and the earliest 3.24 ns through the same nine cells. Every
+path spends 1.38 ns from the port to the root's output, 0.6 ns in the first
+two levels, and at least 0.5 ns in the tap and the gate. The slowest paths
+add the longest nets of levels 3 and 4 (1.2 to 1.5 mm, up to 0.38 pF), which
+the halving by count leaves in the sparse parts of the band. No cell of the
+library drives a clock net with less than about 0.7 kOhm at the slow corner
+(``clkinv_16``). Release 1.0 reached 3.6 ns only with two to eight
+``clkbuf_16`` in parallel on its trunk nets.
 
 The two clock targets are measured on the routed database with the hand-off
 SPEF by ``scripts/check_clock.py``, which ``make signoff`` runs. The sinks are
 the register clock pins and the SRAM ``clk0`` and ``clk1`` pins, at each
-active edge (the falling edges of the SRAM clock pins included).
+active edge (the falling edges of the SRAM clock pins included, each measured
+from the falling edge of ``clk`` at the port).
 
 - The insertion delay is the latest arrival of ``clk`` at a sink with the 5%
   late derate. The target of 3.5 ns is for ss, and the script holds every
@@ -627,9 +701,7 @@ active edge (the falling edges of the SRAM clock pins included).
 On-chip variation between two sinks is not part of the skew. It belongs to
 the setup and hold checks, which apply the 5% derates to both clock paths,
 and in which OpenSTA removes the pessimism of the shared path by default.
-Without derates the timer still gives a sink a late and an early arrival
-where parallel buffers drive one net, because it times each driver on its
-own. The tree skew therefore takes the late arrival at every sink.
+The tree skew takes the late arrival at every sink.
 
 The script also reports two figures that are not judged. The first is the
 latest late minus the earliest early arrival without derates, which is the
@@ -638,20 +710,17 @@ CRPR. It is the largest late arrival at one sink (late derate) minus the
 early arrival at another (early derate), less the late minus early arrival
 at the deepest pin that the two clock paths share, which is the credit that
 the timer gives. Note that the timer finds the shared pin on the paths
-themselves. Where the late path of one sink and the early path of the other
-pass through different buffers of a parallel stage (root, centre or column),
-the shared pin lies above that stage, and at the root stage only the ``clk``
-port is shared, which gives no credit.
+themselves.
 
 ``pclk`` serves the bridge and its synchronizers beside the APB pins. Its
-tree is a ``clkbuf_16`` at the port, a chain of ``clkdlybuf4s50_2`` delay
-cells, one tap and its gates. In shift mode the tester drives both clock
+tree is a ``clkbuf_16`` at the port, a chain of delay cells, one tap and its
+gates. In shift mode the tester drives both clock
 ports from one source, so the configuration crossings are timed as paths of
 one clock. ``flow/clock_balance.tcl`` adds ``clkdlybuf4s50_2`` cells ahead of
 the tap while ``pclk``'s mean arrival at its registers is more than one cell
 ahead of the core clock's mean arrival at the register file, then
-``clkbuf_2`` cells until it is within half of one (2.95 ns against 3.01 ns
-with one and five cells on that placement). The crossings then need few or
+``clkbuf_2`` cells until it is within half of one (3.79 ns against 3.87 ns
+with two and four cells on that placement). The crossings then need few or
 no hold buffers. Cells scale differently from ss to ff, so a hold repair in
 shift mode follows the flow's own repair after the clock tree
 (``flow/shift_hold.tcl``).
@@ -677,8 +746,8 @@ Manufacturability rules
 Each rule has its own count in one rule-check report on the routed database,
 and each must be zero.
 
-1. Every clock net from the root up to the inputs of the last buffer level
-   has wires only on met3 and met4 and leaves them only at pins, with twice
+1. Every clock net from the ``clk`` and ``pclk`` ports up to the inputs of
+   the clock gates (the last level of the tree) has wires only on met3 and met4 and leaves them only at pins, with twice
    the minimum spacing to other metal on those layers. At a pin means inside
    the pin's access region, which is the placement box of the cell that owns
    the pin, or the pin shapes of a port. The net's wires and vias below met3

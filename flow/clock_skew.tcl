@@ -148,3 +148,8 @@ foreach depth [lrange $depths 1 end] {
 }
 set arrivals [lmap gate $all_gates {get_property [get_pins $gate/GCLK] arrival_max_rise}]
 puts [format "Clock balance: gate outputs %.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# Stop the flow if the balance delayed the latest gate
+if {[tcl::mathfunc::max {*}$arrivals] > $latest + 0.02} {
+  error [format "Clock balance delayed the latest gate output from %.3f ns" $latest]
+}

@@ -212,3 +212,97 @@ read data after the falling edge, so timing sees half a cycle of hold here,
 and the project's SRAM model holds the data until 1 ns after the next rising
 edge; a macro that changed its outputs sooner after the rising edge than the
 0.44 ns would be missed by every check that the project runs.
+
+
+Trees with one driver a net
+---------------------------
+
+The release 1.0 trunk had up to eight ``clkbuf_16`` on one net, which the
+timer charges each with the whole net. The trees below have one driver on
+every net. Each trial was built by a variant of ``flow/clock_tree.tcl`` on
+release 1.0's placement (commit 824d264), in one openroad session with the
+ss and ff libraries and the flow SDC, and timed at ss on the placement's
+wire estimate. Trials 14 to 47 estimated clock wires on met4 alone, as
+release 1.0 did. Arrivals are the rising clock at the register and SRAM
+clock pins, without derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree above the gates
+     - Arrivals (ns)
+     - Cause of the delay or spread
+   * - 14
+     - ``clkbuf_16`` only: port, south feed, root, two halves, 25
+       branches of eight taps, 105 taps of 16 gates
+     - 3.84 to 4.37
+     - each half drove 12 branches over 1.5 mm (1.19 ns of slew)
+   * - 15 to 18
+     - ``clkbuf_16`` only, regions and branches grouped by band, with and
+       without the south feed
+     - 3.54 to 5.24
+     - the root drove nine to 33 cells across the die
+   * - 19 to 22
+     - as 15 to 18 with ``clkinv_16`` and ``clkinv_8`` above the taps
+     - 2.82 to 4.23
+     - fewer intrinsic delays, the root still drives nine regions
+   * - 23
+     - ``clkinv_16`` root and four levels that halve the taps (169 taps of
+       ten gates within 250 um)
+     - 2.68 to 3.35
+     - a level-4 cell drove eleven taps in two bands, over a row of banks
+   * - 29
+     - as 23, with the taps of each band on cells of their own at level 4
+     - 2.68 to 3.34
+     - the south band's nets, and fanout-one chains to the north channel
+   * - 27, 32, 37 to 40
+     - own trees for the bands, fanouts of four, larger gate copies
+     - 2.44 to 3.85
+     - each moved load onto the root or a longer net
+   * - 47
+     - as 29, balanced by sizing (``flow/clock_skew.tcl``)
+     - 2.77 to 3.31
+     - the floor of nine cells; the balance brings the early gates up
+
+Trial 47 was then routed globally with the clock routing rules
+(``global_route``, then ``estimate_parasitics -global_routing``), and came
+out 0.7 ns later: 3.42 to 4.01 ns. The stage report put the difference in
+the wire of the long nets above the taps. Horizontal clock wire routes on
+met3, whose capacitance is 0.215 fF/um against met4's 0.148, and the
+feed's two nets went from 0.24 to 0.31 and 0.22 to 0.37 pF. The same check
+on release 1.0's own tree gave 2.89 to 3.40 ns on its global routes
+(3.575 ns derated), against 3.625 ns extracted after routing, so the global
+routes' estimate is within 0.05 ns of extraction there.
+
+The clock tree step now estimates clock wires on met3 across and met4 up and
+down (``set_wire_rc -clock -layers {met3 met4}``), which put trial 47 within
+0.05 ns of its global routes stage by stage. Four variants were then
+balanced on that estimate (latest and earliest arrival with the 5% late
+derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change from trial 47
+     - Arrivals, derated (ns)
+   * - v1 (built)
+     - none
+     - 3.26 to 3.92
+   * - v2
+     - taps of 16 gates within 300 um
+     - 3.35 to 4.15
+   * - v3
+     - gate copies of twelve sinks within 100 um
+     - 3.23 to 3.91, clock pin slew 0.295 ns
+   * - v4
+     - fanouts of two, two and four, ``clkbuf_16`` feed
+     - 3.45 to 4.24
+
+Variant v1 is the tree of the flow. With one driver a net it misses the
+3.5 ns insertion limit by about 0.4 ns on the placement. The nine cells from
+the port to a flip-flop cost 0.25 to 0.55 ns each at ss, and no cell of the
+library drives a clock net with less than about 0.7 kOhm there
+(``clkinv_16``), so the tree cannot buy back the stages that the parallel
+trunk of release 1.0 saved. Its spread is within the skew limit.
