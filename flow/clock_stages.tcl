@@ -1,14 +1,16 @@
 # Core clock stages
 
-# Report each stage of the core clock's tree at the slow corner: cells, the
-# longest net of the stage (half-perimeter of its pins), the largest load,
-# and the ranges of delay and output slew of the clock's rising edge. An
-# inverter's output carries the falling edge then. The current parasitics
-# are used, so the caller estimates or reads them first.
+# Report each stage of the core clock's tree at the first corner loaded,
+# which is the slow one in the flow: cells, the longest net of the stage
+# (half-perimeter of its pins), the largest load, and the ranges of delay
+# and output slew of the clock's rising edge. An inverter's output carries
+# the falling edge then. The current parasitics are used, so the caller
+# estimates or reads them first.
 proc clock_stage_table {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set scene [sta::find_scene slow]
+  set scene_name [lindex [sta::scenes] 0]
+  set scene [sta::find_scene $scene_name]
   set stages {}
   set inverted 0
   set cells [list [get_cells clock_feed_port_buffer]]
@@ -54,7 +56,7 @@ proc clock_stage_table {} {
     }
     set cells $next
   }
-  puts "Clock stages of clk at the slow corner: cells, count, longest net, largest load, delay, output slew"
+  puts "Clock stages of clk at $scene_name: cells, count, longest net, largest load, delay, output slew"
   foreach stage $stages {
     puts "  $stage"
   }

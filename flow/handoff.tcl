@@ -39,6 +39,12 @@ read_sdc $model_sdc
 # Write the model
 write_timing_model -library_name bgs_$corner -cell_name bgs $work/bgs_$corner.lib
 set clk_arrival [format %.3f [mean_clock_arrival clk]]
+
+# Report the core clock's stages on the extracted wires of the slow corner
+if {$corner eq "ss_100C_1v60"} {
+  source flow/clock_stages.tcl
+  clock_stage_table
+}
 set pclk_arrival [format %.3f [mean_clock_arrival pclk]]
 puts "handoff: mean clock arrival at the registers, clk $clk_arrival ns, pclk $pclk_arrival ns"
 
