@@ -6,8 +6,13 @@
 # the latest one and the slews hold. A new size changes the wire estimate of
 # its nets, so each size is tried on all the cells of a level at once,
 # timed once, and taken back where it overshoots.
+
+# The register clock pins' limit keeps the extracted slew under 150 ps at
+# tt, which release 1.1's first routed pass broke on 64 pins at 0.22 ns,
+# since the leaf nets carry about 1.4 times their estimated load there.
 set ::clock_margin 0.03
-set ::clock_pin_slew_limit 0.22
+set ::clock_register_slew_limit 0.15
+set ::clock_pin_slew_limit 0.30
 set ::clock_node_slew_limit 0.40
 set clock_sizes {
   inverter {clkinv_16 clkinv_8 clkinv_4 clkinv_2 clkinv_1}
@@ -37,14 +42,12 @@ proc output_pin {cell} {
   return [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
 }
 
-# The cell's output slew and that of its loads' clock inputs, against the
-# limit of a clock pin where the loads are gates or registers
+# The slew at the cell's loads, against the limit of register clock pins
+# behind a gate, of gate clock pins behind a tap, or of the tree inside
 proc slew_holds {cell} {
   set output [output_pin $cell]
-  set limit $::clock_node_slew_limit
-  if {[cell_family $cell] ne "inverter"} {
-    set limit $::clock_pin_slew_limit
-  }
+  set limit [dict get [list gate $::clock_register_slew_limit buffer $::clock_pin_slew_limit \
+    inverter $::clock_node_slew_limit] [cell_family $cell]]
   foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
     if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
       return 0
