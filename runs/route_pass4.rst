@@ -67,8 +67,10 @@ times without the port's driving cell):
      - 0.274 to 0.531
      - 0.270 to 0.513
 
-The global routes had no overflow. The detailed router converged in its
-36th iteration with no violation.
+The first global route had no overflow. The three incremental routes of the
+repairs before detailed routing each ended with congestion (GRT-0115,
+allowed there), which the log does not count. The detailed router reached
+no violation in its 30th iteration.
 
 .. list-table::
    :header-rows: 1
