@@ -175,3 +175,23 @@ not yet committed.
      - -
      - not measured
      - long_nets.rst
+   * - pass 4, tree with one driver a net, on release 1.0's placement
+     - bed9d3e
+     - GDS, sign-off
+     - +0.550
+     - 0
+     - +0.126
+     - 0 on the first route; 3 incremental routes with congestion
+     - 0
+     - 323,490
+     - route_pass4.rst
+   * - release 1.1, first clean-checkout run
+     - 58d59e2
+     - global route (stopped, GRT-0116)
+     - -
+     - -
+     - -
+     - 11
+     - -
+     - -
+     - release_1_1.rst
