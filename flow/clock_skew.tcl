@@ -7,12 +7,14 @@
 # its nets, so each size is tried on all the cells of a level at once,
 # timed once, and taken back where it overshoots.
 
-# The register clock pins' limit keeps the extracted slew under 150 ps at
-# tt, which release 1.1's first routed pass broke on 64 pins at 0.22 ns,
-# since the leaf nets carry about 1.4 times their estimated load there.
+# Note that the register clock pins' limit of 0.22 ns on the estimate let
+# 64 of them reach up to 193 ps at tt after routing, over the sign-off's
+# 150 ps, because the leaf nets carry about 1.4 times their estimated load
+# (runs/route_pass4.rst). A limit of 0.15 ns changed the placement enough
+# that global routing no longer converged (runs/release_1_1.rst).
 set ::clock_margin 0.03
-set ::clock_register_slew_limit 0.15
-set ::clock_pin_slew_limit 0.30
+set ::clock_register_slew_limit 0.22
+set ::clock_pin_slew_limit 0.22
 set ::clock_node_slew_limit 0.40
 set clock_sizes {
   inverter {clkinv_16 clkinv_8 clkinv_4 clkinv_2 clkinv_1}

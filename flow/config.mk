@@ -97,12 +97,10 @@ export HOLD_SLACK_MARGIN = 0.15
 # Global route
 # flow/global_route_setup.tcl buffers signal nets longer than
 # BGS_MAX_WIRE_LENGTH (um) and gives the clock nets above the last buffer
-# level their layers and spacing (flow/clock_routing.tcl).
-# The global route may end with a few overflowed routing cells, which the
-# detailed router clears. Release 1.1's first run stopped on 11 of them
-# (GRT-0116) after 30 rounds, where pass 4 on the same placement, with other
-# clock gate sizes, had none (runs/release_1_1.rst).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# level their layers and spacing (flow/clock_routing.tcl). Overflow stops
+# the step. Allowed, it led the repair's incremental route into a heap
+# underflow on a clock net (GRT-0183, runs/release_1_1.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_setup.tcl
 export BGS_MAX_WIRE_LENGTH = 800
 # flow/antenna_repair.tcl replaces the flow's own antenna repair, at the
