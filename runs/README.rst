@@ -195,3 +195,13 @@ not yet committed.
      - -
      - -
      - release_1_1.rst
+   * - release 1.1, second clean-checkout run, overflow allowed
+     - 593aa11
+     - global route (stopped, GRT-0183)
+     - -
+     - -
+     - -
+     - 11
+     - -
+     - -
+     - release_1_1.rst
