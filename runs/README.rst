@@ -205,3 +205,13 @@ not yet committed.
      - -
      - -
      - release_1_1.rst
+   * - release 1.1, clean checkout
+     - d0f6940
+     - GDS, sign-off
+     - +0.550
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 323,490
+     - release_1_1.rst, route_pass4.rst

@@ -306,3 +306,13 @@ the port to a flip-flop cost 0.25 to 0.55 ns each at ss, and no cell of the
 library drives a clock net with less than about 0.7 kOhm there
 (``clkinv_16``), so the tree cannot buy back the stages that the parallel
 trunk of release 1.0 saved. Its spread is within the skew limit.
+
+Variant v1 is the tree of routed pass 4 and of release 1.1, whose clock tree
+steps gave the same database. Its stages at placement, on the global routes
+and extracted are in runs/route_pass4.rst. Extracted, the latest sink is
+3.851 ns from the port at ss with the late derate (2.211 ns at tt, 1.501 ns
+at ff), and the tree skew is 0.696, 0.406 and 0.277 ns at ss, tt and ff in
+both modes, so the tree skew holds and the insertion delay misses by
+0.35 ns. The stage budget in the specification is the clock tree step's
+report of release 1.1.
+

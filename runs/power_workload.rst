@@ -72,3 +72,14 @@ cycle. The clock tree rose from 9.8 to 14.9 mW: it now has about 1,000 gate
 copies and balance gates as its leaves, where the second pass had eight
 gates and buffer trees, and the ungated sinks' balance gates switch in every
 cycle. The total is the same within 0.2 mW.
+
+Release 1.1
+-----------
+
+``make signoff`` of release 1.1 (runs/release_1_1.rst) ran the same report
+on its routed database and gave 49.7 mW at tt over the workload's
+window: 8.1 mW in the clock tree, 33.3 mW in the macros (estimate), 3.4 mW
+in the flip-flops and 4.9 mW in the other logic. The clock tree takes
+6.8 mW less than release 1.0's, whose trunk had two to eight ``clkbuf_16``
+in parallel on each net; the tree with one driver a net has ``clkinv_16``
+above the taps and smaller taps and gates where the balance slowed them.

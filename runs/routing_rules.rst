@@ -384,3 +384,18 @@ inside its own cell before the detailed router can tie it to a neighbour.
 Rule 1 fails on release 1.0 under both readings. The figures come from
 ``scripts/check_rules.py`` and ``scripts/plant_rule_faults.py`` of this
 change on release 1.0's ``6_final.odb``. No routing was run for this record.
+
+Release 1.1
+-----------
+
+The tree with one driver a net has no parallel stage, so the joins between
+buffers of one stage are gone, but it has 998 gates on 169 taps and more
+clock cells side by side in the dense middle of the band. On release 1.1
+(runs/release_1_1.rst) rule 1 counts 5,921 under the pin-access reading and
+5,255 under the strict one, on 217 of the 220 nets above the gates. 4,718
+shapes are in runs that join two cells of one net and 1,106 lie outside the
+box of the cell whose pin they reach (median 1.9 um, largest 39.3 um). The
+layer range and the double spacing hold on every net. Two cures were not
+tried: placing the clock cells so that their inputs lie under a met2 and
+met3 crossing, and writing the pin drops by script before detailed routing.
+
