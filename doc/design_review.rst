@@ -279,9 +279,11 @@ see the case covered.
      - minor
      - The 0.5 ns skew budget at placement leaves no room under the 5%
        derates: 0.42 ns of spread becomes about 0.68 ns.
-     - The project's clock check counts derated skew (latest late minus
-       earliest early arrival). The budget at placement is therefore 0.4 ns
-       of spread.
+     - The project's clock check counted derated skew (latest late minus
+       earliest early arrival), so the budget at placement was 0.4 ns of
+       spread. Since release 1.1 the check counts the tree skew without
+       derates, as the specification states, and the derates belong to the
+       setup and hold checks.
      - ``scripts/check_clock.py`` on the routed database
    * - CR-9
      - minor
