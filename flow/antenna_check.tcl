@@ -30,3 +30,4 @@ foreach name $clock_violations {
 estimate_parasitics -global_routing
 source flow/clock_stages.tcl
 clock_stage_table
+clock_sink_summary

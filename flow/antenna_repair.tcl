@@ -13,16 +13,52 @@ source flow/padding.tcl
 # dont_touch net and crashes on a special one), so every call, the flow's
 # own after detailed routing included, removes the diodes that it put on a
 # clock net. Those nets keep the jumpers that the repair gives them first.
+#
+# After detailed routing the call also takes the non-default rules off every
+# net and puts them back when it returns. With the clock nets' double
+# spacing in place, the repair's incremental global route stops with a heap
+# underflow (GRT-0183). The detailed route of the repaired nets that follows
+# gets the rules back, so the rewired clock nets keep their spacing.
+#
+# Note that the repair names its diodes ANTENNA_1 on from a count that the
+# session keeps. Run on a saved routed database in a new session, it meets
+# the names of the diodes placed before routing and crashes while placing
+# its first one, so the repair after routing belongs in this session.
 if {[info commands ::repair_antennas_stock] eq ""} {
   rename ::repair_antennas ::repair_antennas_stock
   proc ::repair_antennas {args} {
-    set result [::repair_antennas_stock {*}$args]
+    set block [ord::get_db_block]
+    set routed [grt::have_detailed_routes]
+    set rules {}
+    set old_diodes {}
+    if {$routed} {
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+          dict set old_diodes [$inst getName] 1
+        }
+      }
+      foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+          lappend rules $net $rule
+          $net setNonDefaultRule NULL
+        }
+      }
+      puts "Antenna repair: non-default rules off [expr {[llength $rules] / 2}] nets"
+    }
+    try {
+      set result [::repair_antennas_stock {*}$args]
+    } finally {
+      foreach {net rule} $rules {
+        $net setNonDefaultRule $rule
+      }
+    }
     set clock_net_ids {}
     foreach net [sta::find_all_clk_nets] {
       dict set clock_net_ids [$net getId] [$net getName]
     }
     set removed {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
       if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
         continue
       }
@@ -40,6 +76,25 @@ if {[info commands ::repair_antennas_stock] eq ""} {
       [llength [lsort -unique $removed]] clock nets"
     foreach name [lsort -unique $removed] {
       puts "  $name: [llength [lsearch -all -exact $removed $name]]"
+    }
+
+    # Legalize the new diodes with every other cell held in place. After
+    # detailed routing the repair puts some of them against a padded cell,
+    # and only the repaired nets, whose wires it removed, are routed again.
+    if {$routed} {
+      set held {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ([[$inst getMaster] getType] ne "CORE_ANTENNACELL"
+            || [dict exists $old_diodes [$inst getName]])} {
+          $inst setPlacementStatus FIRM
+          lappend held $inst
+        }
+      }
+      detailed_placement
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
+      check_placement -verbose
     }
     return $result
   }
@@ -114,3 +169,8 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Route the clock nets above the gates on met3 and met4 before the others,
+# and keep them as they are through the main route
+source flow/clock_preroute.tcl
+clock_preroute $::env(REPORTS_DIR)/5_route_clock_drc.rpt

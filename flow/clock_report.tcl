@@ -35,3 +35,4 @@ exec cat $clock_report
 # Report the core clock's stages on the placement's estimate
 source flow/clock_stages.tcl
 clock_stage_table
+clock_sink_summary

@@ -7,11 +7,14 @@
 # its nets, so each size is tried on all the cells of a level at once,
 # timed once, and taken back where it overshoots.
 
-# Note that the register clock pins' limit of 0.22 ns on the estimate let
-# 64 of them reach up to 193 ps at tt after routing, over the sign-off's
-# 150 ps, because the leaf nets carry about 1.4 times their estimated load
-# (runs/route_pass4.rst). A limit of 0.15 ns changed the placement enough
-# that global routing no longer converged (runs/release_1_1.rst).
+# A gate keeps a size that drives its leaf net within 135 ps at tt, with
+# the load taken at 1.4 times the placement estimate, because the routed
+# leaf nets carry about that much more (runs/route_pass4.rst). Balancing
+# by the slew at ss alone let 64 register clock pins reach 193 ps at tt
+# on release 1.1, over the sign-off's 150 ps. The loads (pF) come from the
+# tt Liberty tables at an input slew of 53 ps.
+set ::clock_leaf_load_factor 1.4
+set ::clock_gate_max_load {sdlclkp_4 0.041 sdlclkp_2 0.024 sdlclkp_1 0.0125}
 set ::clock_margin 0.03
 set ::clock_register_slew_limit 0.22
 set ::clock_pin_slew_limit 0.22
@@ -58,6 +61,13 @@ proc slew_holds {cell} {
   return 1
 }
 
+# Whether a gate of the given size drives its leaf net within the tt limit
+proc gate_size_holds {cell size} {
+  set net [get_nets -of_objects [output_pin $cell]]
+  set load [expr {[$net capacitance [sta::find_scene [lindex [sta::scenes] 0]] max] * 1e12}]
+  return [expr {$::clock_leaf_load_factor * $load <= [dict get $::clock_gate_max_load $size]}]
+}
+
 proc swap_master {cell master} {
   [sta::sta_to_db_inst [get_cells $cell]] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
 }
@@ -102,6 +112,9 @@ foreach depth [lrange $depths 1 end] {
       set sizes [dict get $clock_sizes [cell_family $cell]]
       set size [string range [get_property [get_cells $cell] ref_name] 17 end]
       set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+      if {$next ne "" && [cell_family $cell] eq "gate" && ![gate_size_holds $cell $next]} {
+        continue
+      }
       if {$next ne "" && [gate_arrival $gates] < $latest - 2 * $::clock_margin} {
         lappend tried [list $cell $gates $size]
         swap_master $cell $next

@@ -61,3 +61,29 @@ proc clock_stage_table {} {
     puts "  $stage"
   }
 }
+
+# Report the core clock's sinks: earliest and latest rising arrival at the
+# register and SRAM clock pins without derate (the tree skew) and the latest
+# with the 5% late derate (the insertion delay), at the first corner loaded
+proc clock_sink_summary {} {
+  set pins [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"]
+  foreach cell [get_cells -filter "ref_name =~ *sram*"] {
+    lappend pins [get_pins [get_full_name $cell]/clk0] [get_pins [get_full_name $cell]/clk1]
+  }
+  foreach late {1.0 1.05} {
+    set_timing_derate -late $late
+    set_timing_derate -early 1.0
+    set arrivals {}
+    foreach pin $pins {
+      lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set figures($late) [list [lindex $arrivals 0 0] [lindex $arrivals end 0] [lindex $arrivals end 1]]
+  }
+  set_timing_derate -late 1.05
+  set_timing_derate -early 0.95
+  lassign $figures(1.0) earliest latest
+  lassign $figures(1.05) - insertion pin
+  puts [format "Clock clk sinks: %d, tree skew %.3f ns (%.3f to %.3f), insertion %.3f ns derated at %s" \
+    [llength $pins] [expr {$latest - $earliest}] $earliest $latest $insertion $pin]
+}

@@ -339,14 +339,26 @@ proc clock_levels {items fanouts name} {
 }
 
 # Build the core clock's gates, taps of at most ten gates within 250 um,
-# and a tree of halves above the taps, each level an inverter a net, with
-# the root at the gates' centre on the band
+# and a tree of halves above the taps, each level an inverter a net
 set port_net [[$block findBTerm clk] getNet]
 set copies [clock_branches $port_net]
 set gates $copies
 set taps [clock_level $gates $::clock_tap_gates $::clock_tap_span clock_tap clkbuf_16]
 set top [clock_levels $taps $::clock_tree_fanouts clock_tree]
-set root_x [clock_mean $gates 1]
+
+# Place the root at the west end of the band, above the centre of the
+# westmost ambient bank. The clock then travels east on the first level's
+# nets instead of on a trunk to the gates' centre and back out, which put
+# the latest gate 0.26 ns later on the placement estimate.
+set south_row {}
+foreach bank $banks {
+  if {[[$bank getBBox] yMax] == $top_of_south_row} {
+    lappend south_row [list $bank [[$bank getBBox] xMin]]
+  }
+}
+set west_bank [lindex [lsort -integer -index 1 $south_row] 0 0]
+set west_box [$west_bank getBBox]
+set root_x [expr {([$west_box xMin] + [$west_box xMax]) / 2}]
 set root_net [clock_net clock_root]
 set root_inst [clock_cell $::clock_root_master clock_root_buffer $root_x $band_y [list [clock_output $::clock_root_master] $root_net]]
 foreach item $top {
@@ -355,12 +367,12 @@ foreach item $top {
 
 set counts [list [llength $gates] [llength $taps]]
 
-# Feed the root from the port through the channel between the middle
-# ambient banks, with one clkbuf_16 at the port and one in the south band
+# Feed the root from the port along the core's west edge, with one
+# clkbuf_16 at the port and one beside the westmost ambient bank
 set root_input [clock_net clock_feed_south]
 [$root_inst findITerm A] connect $root_input
 set feed_input [clock_net clock_feed_port]
-clock_cell $::clock_feed_master clock_feed_south_buffer [expr {$root_x - 470 * $units}] [expr {$top_of_south_row / 2}] \
+clock_cell $::clock_feed_master clock_feed_south_buffer [expr {[$core xMin] + $margin}] [$west_box yMin] \
   [list A $feed_input [clock_output $::clock_feed_master] $root_input]
 set port_box [[$block findBTerm clk] getBBox]
 clock_cell clkbuf_16 clock_feed_port_buffer [expr {[$port_box xMax] + $margin}] [$port_box yMin] \

@@ -114,16 +114,25 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # same routes cleared in their 23rd.
 # flow/antenna_repair.tcl repairs the antennas, then slews, loads and hold in
 # both modes on the global routes, with margins (% and ns) for the step from
-# their estimate to extracted wire (runs/long_nets.rst). The antennas left
-# after detailed routing are counted, not repaired: the flow's repair there
-# stopped with a heap underflow (GRT-0183) in its incremental route, and on
-# release 1.0's routed database it crashed while placing diodes.
+# their estimate to extracted wire (runs/long_nets.rst).
 export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
+# flow/antenna_repair.tcl ends by routing the clock nets above the gates on
+# met3 and met4 alone and freezing them as special wiring for the main
+# route, and flow/clock_release.tcl makes them ordinary nets again
+export POST_DETAIL_ROUTE_TCL = flow/clock_release.tcl
 export BGS_ROUTED_SLEW_MARGIN = 35
 export BGS_ROUTED_CAP_MARGIN = 35
 export BGS_ROUTED_HOLD_MARGIN = 0.15
 export DETAILED_ROUTE_END_ITERATION = 40
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# The flow's antenna repair after detailed routing runs through the wrapper
+# in flow/antenna_repair.tcl, which takes the non-default rules off for the
+# repair's incremental route (GRT-0183 with them) and legalizes the new
+# diodes alone. Release 1.1's signal nets needed all five rounds, and the
+# clock nets that keep only jumpers stay over the ratio, so every round runs,
+# at about seven minutes each with four threads (runs/antenna_repair.rst).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Finishing
 # The fill rules and the stream setup are run-time copies made by the
