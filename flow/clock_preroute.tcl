@@ -13,9 +13,7 @@ proc clock_preroute {drc_report} {
     utl::error FLW 30 "Clock pre-route: no net has the rule clock_double_spacing"
   }
 
-  # Set the other nets aside and keep their global routes. A guide file
-  # will not do, because read_guides drops the mark of the guides that
-  # reach a pin, and the router then rejects them (DRT-0218).
+  # Set the other nets aside for the clock nets' own route
   set clock_nets {}
   set aside {}
   foreach net [$block getNets] {
@@ -26,13 +24,7 @@ proc clock_preroute {drc_report} {
       lappend clock_nets $net
       continue
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    lappend aside [list $net $guides]
+    lappend aside $net
     $net setSpecial
     $net clearGuides
   }
@@ -119,25 +111,25 @@ proc clock_preroute {drc_report} {
     incr frozen
   }
 
-  # Bring the other nets back with their global routes. Frozen nets drop
-  # theirs, because the router rejects guides on a special net.
-  foreach entry $aside {
-    lassign $entry net guides
+  # Bring the other nets back and route them globally again around the
+  # frozen clock wiring. Guides saved before the pre-route and written back
+  # left the nets that the repairs before it had changed without guides to
+  # some of their pins (DRT-0215, DRT-0218), so the global route is redone.
+  foreach net $aside {
     $net clearSpecial
-    foreach saved $guides {
-      lassign $saved layer via_layer x0 y0 x1 y1 congested jumper to_term
-      set box [odb::new_Rect $x0 $y0 $x1 $y1]
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      odb::delete_Rect $box
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $to_term
-    }
   }
   foreach net $clock_nets {
     if {[$net isSpecial]} {
       $net clearGuides
     }
   }
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -congestion_iterations 30 -allow_congestion -verbose
 
   # Drop the access points of the pre-route too. The main route would take
   # them as they are, and they reach no signal pin (DRT-0218).
