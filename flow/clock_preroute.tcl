@@ -123,6 +123,9 @@ proc clock_preroute {drc_report} {
       $net clearGuides
     }
   }
+  # Drop the access points of the pre-route, which reach no signal pin, so
+  # that the global route works out its own for the main route (DRT-0218)
+  clock_preroute_clear_access
   set_global_routing_layer_adjustment met1 0.45
   set_global_routing_layer_adjustment met2 0.35
   set_global_routing_layer_adjustment met3 0.1
@@ -131,9 +134,6 @@ proc clock_preroute {drc_report} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -congestion_iterations 30 -allow_congestion -verbose
 
-  # Drop the access points of the pre-route too. The main route would take
-  # them as they are, and they reach no signal pin (DRT-0218).
-  clock_preroute_clear_access
   puts "Clock pre-route: $frozen nets frozen, [llength $rerouted] left to the main route: [join $rerouted {, }]"
 }
 
