@@ -169,8 +169,3 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-
-# Route the clock nets above the gates on met3 and met4 before the others,
-# and keep them as they are through the main route
-source flow/clock_preroute.tcl
-clock_preroute $::env(REPORTS_DIR)/5_route_clock_drc.rpt

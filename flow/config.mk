@@ -116,10 +116,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # both modes on the global routes, with margins (% and ns) for the step from
 # their estimate to extracted wire (runs/long_nets.rst).
 export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
-# flow/antenna_repair.tcl ends by routing the clock nets above the gates on
-# met3 and met4 alone and freezing them as special wiring for the main
-# route, and flow/clock_release.tcl makes them ordinary nets again
-export POST_DETAIL_ROUTE_TCL = flow/clock_release.tcl
 export BGS_ROUTED_SLEW_MARGIN = 35
 export BGS_ROUTED_CAP_MARGIN = 35
 export BGS_ROUTED_HOLD_MARGIN = 0.15
