@@ -103,12 +103,6 @@ export HOLD_SLACK_MARGIN = 0.15
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_setup.tcl
 export BGS_MAX_WIRE_LENGTH = 800
-# A bank input's view gives 0.06 um2 of gate. With a buf_4's 0.891 um2 of
-# diffusion the met4 side-area ratio is 2,956, which allows 111 um of met4
-# into the pin. flow/bank_inputs.tcl puts a buf_4 in front of each bank input
-# whose wire has to pass the bank and whose driver is farther than this reach.
-export BGS_BANK_PIN_REACH = 100
-export BGS_BANK_PIN_BUFFER = sky130_fd_sc_hd__buf_4
 # flow/antenna_repair.tcl replaces the flow's own antenna repair, at the
 # start of detailed routing
 export POST_GLOBAL_ROUTE_TCL = flow/antenna_check.tcl

@@ -14,9 +14,6 @@ source flow/clock_routing.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(BGS_MAX_WIRE_LENGTH)
-
-# Drive far bank inputs from beside their pins
-source flow/bank_inputs.tcl
 detailed_placement
 check_placement -verbose
 global_connect
