@@ -95,6 +95,36 @@ if {[info commands ::repair_antennas_stock] eq ""} {
         $inst setPlacementStatus PLACED
       }
       check_placement -verbose
+
+      # Clear the congestion mark of the guides, which the detailed route
+      # otherwise refuses (DRT-0352) after the repair's incremental route
+      set cleared 0
+      foreach net [$block getNets] {
+        set saved {}
+        set congested 0
+        foreach guide [$net getGuides] {
+          set box [$guide getBox]
+          lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isJumper] [$guide isConnectedToTerm]]
+          if {[$guide isCongested]} {
+            set congested 1
+          }
+        }
+        if {!$congested} {
+          continue
+        }
+        $net clearGuides
+        foreach entry $saved {
+          lassign $entry layer via_layer x0 y0 x1 y1 jumper to_term
+          set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+          set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+          odb::delete_Rect $rect
+          $guide setIsJumper $jumper
+          $guide setIsConnectedToTerm $to_term
+        }
+        incr cleared
+      }
+      puts "Antenna repair: congestion mark cleared on the guides of $cleared nets"
     }
     return $result
   }

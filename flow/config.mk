@@ -121,14 +121,14 @@ export BGS_ROUTED_CAP_MARGIN = 35
 export BGS_ROUTED_HOLD_MARGIN = 0.15
 export DETAILED_ROUTE_END_ITERATION = 40
 
-# The antenna repair after detailed routing is off. Run by hand on release
-# 1.1's routed database with the non-default rules lifted (the wrapper in
-# flow/antenna_repair.tcl), it took the antenna nets from 107 to 6, but in
-# the flow's own session the detailed route after its first round stopped
-# with DRT-0352 (input route guides are congested), likely because the
-# repairs before detailed routing let their incremental routes end congested
-# (runs/antenna_repair.rst, runs/release_1_2.rst).
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The flow's antenna repair after detailed routing runs through the wrapper
+# in flow/antenna_repair.tcl, which takes the non-default rules off for the
+# repair's incremental route (GRT-0183 with them), legalizes the new diodes
+# alone, and clears the congestion mark that the incremental route leaves on
+# the guides, which the detailed route refuses (DRT-0352). Release 1.1's
+# signal nets needed all five rounds (runs/antenna_repair.rst).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Finishing
 # The fill rules and the stream setup are run-time copies made by the
