@@ -14,8 +14,11 @@ change to the architecture gets the same review and adds its rows here.
 MU-1 and MU-2 are the two mutants that survived the sign-off's mutant check
 on release 1.0, with the test or proof that now covers each. CK-1 to CK-8
 are the findings of the review of the core clock tree with one driver a net,
-which replaced release 1.0's parallel trunk; the reviewer had the
-requirements and the changed plan only.
+which replaced release 1.0's parallel trunk, and CK-9 to CK-15 those of the
+review of its third design (root at the west end of the band, gates kept at
+the size that holds the leaf slew at tt) and of the routing changes of
+release 1.2. In both, the reviewer had the requirements and the changed plan
+only.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -421,3 +424,75 @@ see the case covered.
        ss, tt and ff, and the sign-off's clocks check the clock pin slew at
        tt.
      - ``scripts/check_clock.py`` at tt and ff
+   * - CK-9
+     - serious
+     - The insertion limit is still missed. On the global routes the third
+       design's latest sink is 3.867 ns at ss with the late derate. Release
+       1.1 came out 0.198 ns earlier extracted than on its global routes,
+       which puts the third design at about 3.67 ns. The balance only slows
+       cells, so it cannot shorten the latest path.
+     - No fix in this design. Cutting a stage (level 4 driving the gates)
+       was tried as fanouts of four and eight and came out later
+       (runs/clock_tree.rst). The miss stays listed with the lower bound and
+       its cause.
+     - ``scripts/check_clock.py``, clock-insertion row of the pending list
+   * - CK-10
+     - minor
+     - The stage table described the old tree with its 2.6 mm trunk, and the
+       root's net (1,662 um, 0.428 pF) switches with 0.422 ns of slew at ss,
+       over the balance's own 0.40 ns limit inside the tree, which the
+       balance checks only on the cells that it resizes.
+     - The table now comes from release 1.2's clock tree step. The root's
+       slew is left, because the limit is the balance's own and the
+       sign-off's slew checks cover every clock pin.
+     - Sign-off slew checks, clock tree step report
+   * - CK-11
+     - serious
+     - The tt rule applies only when a gate is made smaller. Gates that keep
+       ``sdlclkp_4`` are never held to it, and 25 of 409 of them have a
+       leaf load whose 1.4 times is over 0.041 pF (``clock_gate_2``:
+       0.0397 pF estimated, 0.0556 pF at 1.4 times, 172 ps at tt).
+     - Not fixed in release 1.2. Copying the gate of such a leaf, so that
+       each copy drives a lighter net, is the fix. On release 1.2 no
+       ``sdlclkp_4`` leaf broke the limit; the two pins over 150 ps (152.9
+       ps) sit behind an ``sdlclkp_2`` that the rule allowed.
+     - Sign-off clocks check (clock pin slew at tt)
+   * - CK-12
+     - serious
+     - A net that the clock pre-route leaves with a violation is routed with
+       all layers, and the router then joins its pins on met1 and met2 (27
+       counts on four such nets in the trial).
+     - Moot for release 1.2, since the pre-route stopped the full route
+       (DRT-0218) and is not in the flow. A pre-route must move such a
+       cell and route its net again rather than fall back.
+     - ``scripts/check_rules.py`` rule 1, runs/rule1_trials.rst
+   * - CK-13
+     - serious
+     - With the clock nets frozen as special wiring during the antenna
+       repair after routing, their own antennas are never repaired, and
+       met3 runs of up to 1 mm into clock inputs stay over the ratio.
+     - Moot with the pre-route out of the flow, but the clock nets' antennas
+       stay: the repair after routing is off in release 1.2 (DRT-0352 in
+       the flow's session), and jumpers on met3 runs would need met5.
+       Diodes reached by their own via stacks would keep rule 1 and are
+       the fix.
+     - Sign-off antenna check
+   * - CK-14
+     - serious
+     - Tree skew after routing is projected over 0.7 ns at ss. The third
+       design's tree skew is 0.628 ns on the global routes, and release 1.1
+       grew by 0.093 ns from there to extraction. The taps cannot be slowed
+       further without breaking the 0.22 ns slew at the gates' clock pins.
+     - No change in release 1.2; the routed figure decides. Release 1.2
+       came out at 0.610 ns on the global routes and 0.607 ns extracted at
+       ss, within the limit.
+     - ``scripts/check_clock.py`` (tree skew at ss, tt and ff)
+   * - CK-15
+     - minor
+     - The plan said that the 15 ps under 150 ps covers a slower input slew,
+       but ``sdlclkp_1``'s output slew moves from 0.1352 to 0.1356 ns as its
+       input slew goes from 53 to 150 ps. The comparison of the root's
+       positions also read backwards.
+     - Both sentences are corrected. The margin covers the leaf wire's
+       resistance and the estimate's error.
+     - doc/plan.rst, Clocking

@@ -567,13 +567,15 @@ stages, and every path from the ``clk`` pin to a gate passes one cell of each:
      - Placement and load
    * - port
      - one ``clkbuf_16`` beside the ``clk`` pin
-     - the feed along the south band, about 1.4 mm
+     - the feed, about 380 um up the core's west edge
    * - feed
-     - one ``clkinv_16`` in the south band
-     - the feed up the channel between the middle ambient banks to the root
+     - one ``clkinv_16`` beside the southwest corner of the westmost ambient
+       bank
+     - the root, about 1.1 mm up the west edge and into the band
    * - root
-     - one ``clkinv_16`` at the centre of the gates, on the middle band
-     - the two cells of the first level
+     - one ``clkinv_16`` on the band's centre line, above the centre of the
+       westmost ambient bank
+     - the two cells of the first level, which carry the clock east
    * - levels 1 to 4
      - ``clkinv_16``, each at the centre of the cells that it drives
      - two cells of the level below, found by halving the taps of the
@@ -584,31 +586,49 @@ stages, and every path from the ``clk`` pin to a gate passes one cell of each:
      - one ``clkbuf_16`` for every ten gates within 250 um
      - the gates
    * - gate
-     - ``sdlclkp_4``
+     - ``sdlclkp_4``, or a smaller gate that still drives its leaf net in
+       time (below)
      - at most eight sinks within 80 um
 
 The six inverters give every path an even count, so the gates see the
 rising edge of ``clk``. Inverters serve the long nets above the taps because
 a ``clkinv_16`` switches a load about 0.7 ns/pF faster than a ``clkbuf_16``
 does with 1.1 ns/pF, with about half the intrinsic delay, at the slow
-corner. ``flow/clock_skew.tcl`` then balances the tree by sizing. Level by
-level from the root, each cell whose gates the clock reaches more than
-60 ps before the latest gate gets a smaller cell of its kind, as long as its
-gates stay at least 30 ps before the latest, the slew at the clock pins
-stays at most 0.22 ns and the slew inside the tree at most 0.40 ns (ss).
-Taps can end as delay buffers (``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``),
-and gates as ``sdlclkp_2`` or ``sdlclkp_1``. Each size is tried on every
-candidate of a level at once and taken back where it overshoots, and the
-check repeats until no size is taken back, because taking a size back loads
-the parent net again.
+corner.
+
+The root sits at the west end of the band rather than at the centre of the
+gates. From there the first level's nets carry the clock east, where a root
+at the centre needed a trunk of 2.6 mm from the port and then the same
+distance back out to the west and south sinks. On release 1.1's placement
+this put the latest clock sink 0.18 ns earlier on the global routes (3.867
+instead of 4.049 ns with the late derate on the same estimate,
+runs/clock_tree.rst).
+
+``flow/clock_skew.tcl`` then balances the tree by sizing. Level by level
+from the root, each cell whose gates the clock reaches more than 60 ps
+before the latest gate gets a smaller cell of its kind, as long as its gates
+stay at least 30 ps before the latest, the slew at the clock pins stays at
+most 0.22 ns and the slew inside the tree at most 0.40 ns (ss). Taps can end
+as delay buffers (``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``). A gate becomes
+``sdlclkp_2`` or ``sdlclkp_1`` only where the smaller gate still drives its
+leaf net within 135 ps at tt with the load taken at 1.4 times its placement
+estimate, because the routed leaf nets carry about that much more. From the
+tt Liberty tables at an input slew of 53 ps, that is a load of at most
+0.041 pF for ``sdlclkp_4``, 0.024 pF for ``sdlclkp_2`` and 0.0125 pF for
+``sdlclkp_1``. The 15 ps under the sign-off's 150 ps limit covers the leaf
+wire's resistance and the error of the estimate, since the gate's output
+slew hardly moves with its input slew. Each size is tried on every candidate of a level at
+once and taken back where it overshoots, and the check repeats until no size
+is taken back, because taking a size back loads the parent net again.
 
 Clock wires are estimated on met3 across and met4 up and down (``set_wire_rc
 -clock -layers {met3 met4}``) in the clock tree step. Estimated on met4
 alone, as release 1.0 did, the tree came out 0.5 ns earlier than on its
 global routes.
 
-The stages after the clock tree step on the placement of the run named in
-runs/clock_tree.rst (slow corner, 5% late derate, rising edge of ``clk``):
+The stages after the clock tree step of release 1.2 (runs/release_1_2.rst),
+on the placement's wire estimate at the slow corner with the 5% late derate,
+rising edge of ``clk``:
 
 .. list-table::
    :header-rows: 1
@@ -621,34 +641,34 @@ runs/clock_tree.rst (slow corner, 5% late derate, rising edge of ``clk``):
      - Output slew (ns)
    * - port
      - 1 ``clkbuf_16``
-     - 1,370
-     - 0.311
-     - 0.557
-     - 0.478
+     - 376
+     - 0.097
+     - 0.337
+     - 0.172
    * - feed
      - 1 ``clkinv_16``
-     - 1,225
-     - 0.254
-     - 0.444
-     - 0.294
+     - 1,092
+     - 0.226
+     - 0.278
+     - 0.246
    * - root
      - 1 ``clkinv_16``
-     - 1,015
-     - 0.289
-     - 0.378
-     - 0.294
+     - 1,662
+     - 0.428
+     - 0.421
+     - 0.422
    * - level 1
      - 2 ``clkinv_16``
      - 682
      - 0.186
-     - 0.294 to 0.302
-     - 0.203 to 0.213
+     - 0.351 to 0.357
+     - 0.227 to 0.236
    * - level 2
      - 4 ``clkinv_16``
      - 901
      - 0.244
-     - 0.285 to 0.299
-     - 0.222 to 0.244
+     - 0.297 to 0.311
+     - 0.224 to 0.244
    * - level 3
      - 8, of which 2 smaller
      - 1,523
@@ -664,25 +684,32 @@ runs/clock_tree.rst (slow corner, 5% late derate, rising edge of ``clk``):
    * - tap
      - 169, of which 162 smaller
      - 247
-     - 0.092
-     - 0.256 to 0.855
-     - 0.092 to 0.210
+     - 0.094
+     - 0.277 to 0.855
+     - 0.092 to 0.214
    * - gate
-     - 998, of which 909 smaller
+     - 998, of which 607 smaller
      - 90
      - 0.039
      - 0.255 to 0.485
-     - 0.063 to 0.220
+     - 0.066 to 0.208
 
-The latest gate is then 3.92 ns from the port with the late derate, against
-the 3.5 ns limit, and the earliest 3.24 ns through the same nine cells. Every
-path spends 1.38 ns from the port to the root's output, 0.6 ns in the first
-two levels, and at least 0.5 ns in the tap and the gate. The slowest paths
-add the longest nets of levels 3 and 4 (1.2 to 1.5 mm, up to 0.38 pF), which
-the halving by count leaves in the sparse parts of the band. No cell of the
-library drives a clock net with less than about 0.7 kOhm at the slow corner
-(``clkinv_16``). Release 1.0 reached 3.6 ns only with two to eight
-``clkbuf_16`` in parallel on its trunk nets.
+The latest sink is then 3.650 ns from the port with the late derate (an
+SRAM clock pin of the second histogram bank), against the 3.5 ns limit, and
+the tree skew is 0.644 ns. Every path spends 1.04 ns from the port to the
+root's output, 0.65 ns in the first two levels, and at least 0.5 ns in the
+tap and the gate. The slowest paths add the longest nets of levels 3 and 4
+(1.2 to 1.5 mm, up to 0.38 pF), which the halving by count leaves in the
+sparse parts of the band. No cell of the library drives a clock net with
+less than about 0.7 kOhm at the slow corner (``clkinv_16``), and a level
+that drives more cells spreads its net over more wire, so fewer levels did
+not help (runs/clock_tree.rst).
+
+A lower bound for the insertion delay on this floorplan is about 2.1 ns with
+the derate: the farthest gate is 4,307 um from the ``clk`` pin, a
+``clkinv_16`` stage on met3 and met4 reaches about 0.36 ns/mm at ss, and a
+tap and a gate add at least 0.45 ns. The difference is the cost of fanning
+out to 3,700 sinks with one driver a net.
 
 The two clock targets are measured on the routed database with the hand-off
 SPEF by ``scripts/check_clock.py``, which ``make signoff`` runs. The sinks are
@@ -727,7 +754,22 @@ shift mode follows the flow's own repair after the clock tree
 
 Clock nets from the port to the gate inputs route on met3 and met4 at double
 spacing (rule 1 below). The nets from the gates to the sinks are the only
-clock nets on lower layers.
+clock nets on lower layers. The detailed router keeps to the global route's
+guides only by routing cell, not by layer, so it joins neighbouring clock
+pins of one net on met1 and met2 and so breaks rule 1 at many pins. Routing
+these nets in detail before the others, with met3 as their lowest layer,
+cured that on partial routes but stopped the full route
+(runs/rule1_trials.rst), so the flow does not yet meet rule 1.
+
+Antennas are repaired on the global routes before detailed routing, and
+again after it in up to five rounds. Clock nets get jumpers only, never a
+diode, so that their pins stay within rule 1. The repair after detailed
+routing takes the non-default rules off every net for its incremental
+global route, which otherwise stops with a heap underflow (GRT-0183) in this
+OpenROAD, and puts them back before the repaired nets are routed again. It
+also clears the congestion mark that its incremental route leaves on the
+guides, which the detailed router refuses (DRT-0352). Release 1.2 was built
+without this repair (runs/antenna_repair.rst).
 
 Power grid
 ----------

@@ -215,3 +215,73 @@ not yet committed.
      - 0
      - 323,490
      - release_1_1.rst, route_pass4.rst
+   * - third clock tree, on release 1.1's placement
+     - b2cbe03 (working tree)
+     - global route
+     - +0.007
+     - 0
+     - +0.150
+     - 0
+     - -
+     - -
+     - clock_tree.rst
+   * - clock pre-route, full design, three variants
+     - b2cbe03, 05b2d1f, ef9d608
+     - detailed route (stopped, DRT-0218)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - rule1_trials.rst
+   * - release 1.2, first clean-checkout run
+     - 05b2d1f
+     - detailed route (stopped, DRT-0218)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - release_1_2.rst
+   * - release 1.2, second clean-checkout run
+     - ef18ff1
+     - detailed route, then the antenna repair after it (stopped, DRT-0352)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - release_1_2.rst
+   * - bank input buffers, on release 1.1's clock tree
+     - fe53772 (working tree)
+     - global route (detailed route stopped by hand)
+     - +0.005
+     - 0
+     - +0.154
+     - 0
+     - -
+     - -
+     - bank_edges.rst
+   * - release 1.2, clean checkout
+     - 2356d4f
+     - GDS, sign-off
+     - +0.538
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 324,794
+     - release_1_2.rst
+   * - antenna repair after routing, from release 1.2's global routes
+     - 7a03f2f (working tree)
+     - detailed route, five repair rounds
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - antenna_repair.rst

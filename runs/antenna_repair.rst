@@ -6,7 +6,7 @@ detailed routing, 12 of them clock nets above the gates, because the flow's
 repair after detailed routing was off. This record takes release 1.1's
 routed database (``5_2_route.odb``, before fill) through that repair in a
 scratch build with four threads, finds why it failed, and checks the fix
-that the flow now uses. The same database also gives the step from global
+in the wrapper of ``flow/antenna_repair.tcl``. The same database also gives the step from global
 route to detailed route that sets the ratio margin of the repair before
 routing.
 
@@ -63,9 +63,9 @@ three things when the design has detailed routes:
   padded cells (rule 2 count 16). The repair removes the wires of every net
   that it changes, so a moved diode is routed with its net.
 
-``flow/config.mk`` turns the flow's repair after detailed routing on with
-five rounds. The clock nets that keep only jumpers stay over the ratio, so
-every round runs.
+With the wrapper, ``flow/config.mk`` turned the flow's repair after detailed
+routing on with five rounds for release 1.2's second start, which stopped
+in the flow's own session (below), so it is off again.
 
 Results
 -------
@@ -241,12 +241,71 @@ diodes that it adds before routing and its effect on the repair's
 incremental route, which runs without an allowance for overflow, were not
 run. The repair after routing clears the rest.
 
+In the flow's session
+---------------------
+
+Release 1.2's second start (runs/release_1_2.rst) ran the repair in the
+flow's own session, after a detailed route that ended with no violation.
+The first round placed its diodes, and the detailed route of the repaired
+nets stopped before routing::
+
+   [INFO GRT-0015] Inserted 339 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+The repairs before detailed routing end their incremental global routes
+with congestion allowed, and the repair's own incremental route in the same
+session then leaves guides marked as congested, which the detailed router
+refuses. The wrapper now writes the guides of each net that has such a mark
+again without it, after the repair and before the detailed route. The
+global route had no overflow, and the marks come only from the incremental
+route of the repaired nets.
+
+With that change the flow's detailed route step was run from release 1.2's
+global routes (``5_1_grt.odb`` of the second start, the same database as
+the release's) at six threads, beside the release run. Every detailed route
+of the repaired nets ended with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets over the ratio before the round
+     - Diodes placed
+     - Diodes taken off clock nets
+   * - 1
+     - 91
+     - 339
+     - 27 from 9 nets
+   * - 2
+     - 17
+     - 112
+     - 25 from 7 nets
+   * - 3
+     - 11
+     - 70
+     - 25 from 6 nets
+   * - 4
+     - 10
+     - 61
+     - 24 from 6 nets
+   * - 5
+     - 9
+     - 44
+     - 24 from 6 nets
+
+After the fifth round 7 nets are over the ratio (``check_antennas``): six
+clock nets above the gates (``clock_tree_1_1_1_0``, ``clock_tree_1_1_1_3``,
+``clock_tree_0_1_0_0``, ``clock_tree_0_0_1``, ``clock_tree_0_0_0_0`` and
+``clock_tap_4``), which get jumpers only, and one net into a histogram bank
+pin (``g_lane[2].u_lane/u_bank/net12836``). The step took 68 minutes with
+the five rounds, on six threads that shared the machine with the release
+run. This database was not finished, extracted or signed off.
+
 What was not run
 ----------------
 
-- ``make route`` from the global routes was not run with the change, so the
-  repair after routing was run in sessions of its own on the saved database,
-  with the earlier diodes renamed in place of the flow's own count.
+- The repair in the flow's session was run through the detailed route step
+  only. Fill, extraction, timing and sign-off were not run on its database.
 - No extraction, timing, DRC, LVS or sign-off was run on the repaired
   database. The repair adds 516 diodes and reroutes every net that it changes, so
   setup, hold and slew must be checked again in the next full run.

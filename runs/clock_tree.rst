@@ -316,3 +316,118 @@ both modes, so the tree skew holds and the insertion delay misses by
 0.35 ns. The stage budget in the specification is the clock tree step's
 report of release 1.1.
 
+
+Third design: fewer stages on the far paths
+-------------------------------------------
+
+The third attempt at the insertion limit kept one driver a net and the gates
+as leaves, and looked for the stages that set the latest arrival. Each
+variant below was built by a copy of ``flow/clock_tree.tcl`` on release 1.1's
+placement (``3_place.odb`` of d0f6940) in one openroad session with the ss
+and ff libraries and the flow SDC, and the figure is the latest gate output
+that ``flow/clock_skew.tcl`` reports before it sizes anything (ss, placement
+estimate on met3 and met4, the SDC's 5% late derate). The balance then
+brings the early gates up to it, so it sets the insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Tree above the taps
+     - Latest gate output (ns)
+   * - release 1.1
+     - root at the gates' centre, four levels of two
+     - 3.945
+   * - fanouts of four
+     - root at the centre, two levels of four (inverters)
+     - 4.063
+   * - fanouts of eight and four
+     - root at the centre, two levels
+     - 4.435
+   * - fanouts of four, larger taps
+     - as above, taps of 16 gates within 320 um
+     - 4.269
+   * - buffers at the lower levels
+     - fanouts 2/8, 4/4, 2/2/4 and 2/4 with ``clkbuf_16`` loads
+     - 4.056 to 4.896
+   * - levels from the taps up
+     - groups of the level below by count and span, root at their centre
+     - 4.132 to 4.342
+   * - halving at the middle or the mean
+     - four levels of two, cut at the middle of the extent or at the mean
+     - 4.770 and 3.984
+   * - halving by two-means
+     - four levels of two, parts refined by nearest centre
+     - 3.817 to 3.925
+   * - root 200 um east, 200 to 1,200 um west
+     - four levels of two, root moved along the band
+     - 4.027 (east), 3.864 to 3.680 (west)
+   * - root at the west end, no feed cell
+     - ``clkinv_16`` at the port drives the root
+     - 3.685 to 3.727
+   * - root at the west end, bands apart
+     - the root drives a cell for each band
+     - 3.853 and 3.925
+   * - root at the west end, taps of 6 to 20 gates
+     - taps of 6/150, 8/200, 12/300, 14/350, 16/400 and 20/450 (gates/um)
+     - 3.656 to 3.847
+
+A net's delay follows all the wire that it carries, not only the wire on the
+latest path, so every variant that gave a level more loads spread its nets
+over a larger area and came out later. With the root at the gates' centre
+the feed carried the clock 2.6 mm from the port, and the first level then
+carried it back west and south. The latest paths before the change ran
+through nets of levels 3 and 4 of 1.1 to 1.4 mm (0.32 to 0.41 pF, 0.44 and
+0.46 ns) and the tap and gate of a loaded leaf (0.41 ns each). With the root
+at the west end, the port and feed stages fell from 1.06 to 0.68 ns
+(decomposition of every gate's path on the unbalanced tree). The flow now
+places the root on the band's centre line above the centre of the westmost
+ambient bank and the feed cell at that bank's southwest corner. Taps of
+twelve gates were within 0.03 ns of ten and put more clock pins on each
+net above the gates, so the taps stay at ten gates within 250 um.
+
+The same trees were then compared on their global routes (``global_route``
+with the flow's layer adjustments and clock rules, then ``estimate_parasitics
+-global_routing``), sinks at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Latest sink, no derate (ns)
+     - Latest sink, 5% late derate (ns)
+     - Tree skew (ns)
+   * - release 1.1 (``4_cts.odb`` of d0f6940)
+     - 3.856
+     - 4.049
+     - 0.603
+   * - root at the west end (flow of b2cbe03)
+     - 3.683
+     - 3.867
+     - 0.628
+
+The gates now keep a size whose leaf net switches within 135 ps at tt with
+1.4 times the estimated load (doc/plan.rst). With that floor the balance left
+the gate outputs at 2.974 to 3.650 ns at placement, a spread of 0.68 ns,
+because the taps cannot be made slower without breaking the 0.22 ns slew at
+the gates' clock pins.
+
+A delay cell ahead of each early tap was tried to close that spread
+(``insert_buffer`` with ``clkdlybuf4s50_1``, stepped to faster cells where
+it overshot). In the same session the timer's arrivals at the gates behind
+the inserted cells did not follow later changes of the inserted cells:
+stepping one from ``clkbuf_1`` to ``clkbuf_2``, and removing it, left the
+arrival at 3.889902 ns in each case, both after ``odb`` edits and after
+``replace_cell`` and ``remove_buffers``. The step is not in the flow, since
+its result could not be trusted.
+
+A lower bound for the insertion delay on this floorplan: the farthest gate
+is 4,307 um from the ``clk`` pin (Manhattan distance on release 1.1's
+placement), and the best delay per millimetre that a ``clkinv_16`` stage
+reached on met3 and met4 at ss was about 0.36 ns/mm (the release 1.1 feed,
+1,225 um in 0.444 ns). With a tap and a gate at their smallest delays in the
+stage table (0.19 and 0.26 ns), that is 4.307 x 0.36 + 0.45 = 2.0 ns, or
+2.1 ns with the late derate. The tree spends 1.5 to 1.8 ns more than that
+on fanning out to 3,700 sinks with one driver a net. Every branch of a
+level adds the load of its own wire to the stage, and the far sparse parts
+of the band need long nets at levels 3 and 4.

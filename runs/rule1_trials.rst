@@ -119,12 +119,12 @@ Results
 Placement cure
 --------------
 
-``clock_spread_sinks`` (``flow/clock_spread.tcl``) walks the nets above the
-gates from the ports. It moves each clock cell whose input pin shares or
-touches a routing cell (6.9 um) with another pin of its net to the nearest
-place, by whole sites and rows within 30 um, where the pin is two routing
-cells away from the rest. It prefers a routing cell that holds no pin of
-another clock net, then legalizes with the padding. On ``4_cts.odb`` it
+A trial script, which is not kept in the flow, walked the nets above the
+gates from the ports. It moved each clock cell whose input pin shared or
+touched a routing cell (6.9 um) with another pin of its net to the nearest
+place, by whole sites and rows within 30 um, where the pin was two routing
+cells away from the rest. It preferred a routing cell that held no pin of
+another clock net, then legalized with the padding. On ``4_cts.odb`` it
 moved 392 of the 1,234 clock cells, 9.33 um on average and 24.76 um at most
 (``clock_gate_428``). The farthest register of a gate came at most 21.0 um
 nearer or farther, against the 80 um leaf span. Legalization pushed some
@@ -144,8 +144,7 @@ cell and not by layer. This held with ``followGuide`` set in every
 iteration (``drt::step_dr``), which lowered the count by only 3% to 5%.
 Giving met1 and met2 a width of 2 um in the clock rule did not keep the
 router off them either. It drew 2 um wide met2 wires instead. The placement
-cure is therefore not used in the flow, and ``clock_spread_sinks`` is not
-called.
+cure is therefore not used in the flow.
 
 Pin drops
 ---------
@@ -186,17 +185,17 @@ wire on met1 or met2 at all::
     Total wire length on LAYER met2 = 0 um.
     lower-layer runs: 1455, of which 1455 reach the pins of one cell and stay inside its placement box
 
-``flow/clock_preroute.tcl`` does this at the end of
-``flow/antenna_repair.tcl``, after the repairs and their incremental global
-routes. It sets the other nets aside as special nets, keeping their guides
-in memory, and routes the clock nets for at most 20 iterations. Each clean
-clock net is then copied into special wiring and made special, so that the
-main route leaves it in place and keeps to it. The copies on met3 and met4
+``flow/clock_preroute.tcl`` (commits b2cbe03 to ef9d608, then taken out of
+the flow) did this at the end of ``flow/antenna_repair.tcl``, after the
+repairs and their incremental global routes. It set the other nets aside as special nets, keeping their guides
+in memory, and routed the clock nets for at most 20 iterations. Each clean
+clock net was then copied into special wiring and made special, so that the
+main route would leave it in place and keep to it. The copies on met3 and met4
 are widened by 0.5 um, the clock rule's spacing less the default one,
 because the router keeps only the default spacing to another net's special
 wiring. The nets that are left with violations go back to the main route
-with the flow's layers. ``flow/clock_release.tcl``, the flow's hook after
-detailed routing, removes the copies and makes the nets ordinary again,
+with the flow's layers. ``flow/clock_release.tcl``, in the flow's hook after
+detailed routing, removed the copies and made the nets ordinary again,
 with the wires that the pre-route gave them.
 
 Two faults of the tools had to be avoided. The access points that the global
@@ -237,20 +236,72 @@ counts, all in runs that join two cells of the net (8, 7, 7 and 5 shapes).
 Rule 1 on the clock nets is therefore 27 where the short trial without a
 cure counted 5,225.
 
+Full routes with the pre-route
+------------------------------
+
+The pre-route then went into the flow and was run on the whole design, from
+the global routes of the third clock tree (flow of b2cbe03, on release 1.1's
+placement) at six threads. The pre-route itself behaved as on the trials::
+
+    Clock pre-route: 219 nets above the gates, 37093 nets set aside
+    Total wire length on LAYER met1 = 0 um.
+    Total wire length on LAYER met2 = 0 um.
+    Clock pre-route: 216 nets frozen, 3 left to the main route: clock_tree_1_1_1_2, pclk_delay_2, clock_tap_11
+
+The main route stopped before its first iteration, in three variants of
+the handling of the other nets' guides and access points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Other nets after the pre-route
+     - Result
+   * - b2cbe03
+     - guides written back from memory, access points dropped
+     - DRT-0218 on eight nets
+   * - 05b2d1f
+     - routed globally again (no overflow), access points then dropped
+     - DRT-0218 on the same nets
+   * - ef9d608
+     - access points dropped, then routed globally again
+     - DRT-0218 on the same nets
+
+::
+
+    [WARNING DRT-0215] Pin _29_/A not covered by guide.
+    [WARNING DRT-0215] Pin u_prob/_2692_/Y not covered by guide.
+    [ERROR DRT-0218] Guide is not connected to design for net _00_
+    [ERROR DRT-0218] Guide is not connected to design for net u_prob/_0306_
+    [ERROR DRT-0218] Guide is not connected to design for net g_gen\[1\].u_generator/u_seed_unit/u_multiplier/_0455_
+
+The nets are ordinary signal nets of small cells packed near clock cells
+(``_00_`` joins nine ``nand2_1`` and a ``clkinv_1`` around x = 1,620 um,
+y = 1,325 um). Since a fresh global route did not help, the likely cause
+is that the frozen via stacks at the clock pins take the access points of
+the neighbouring pins, which the router then finds outside their guides.
+That was not confirmed. The pre-route was taken out of the flow (ef18ff1),
+and release 1.2 routes the clock nets with the others, as release 1.1 did.
+
+A reroute of the clock nets after the main route was tried as well, on a
+copy of release 1.1's routed database: their wires were removed and the
+router was run again with ``set_routing_layers -signal met3-met4`` and
+``-via_access_layer met3``. The router works out every pin's access again
+under those settings and stopped on a signal pin::
+
+    [ERROR DRT-1231] Pin u_filter/fetch_centre_q$_DFF_PN0_/RESET_B does not have access point
+
 What failed or was not checked
 ------------------------------
 
-- Rule 1 is not yet zero. The four nets that the pre-route leaves to the
-  main route are routed with the flow's layers. They need room for the via
-  stack away from the grid's via pads (``clock_tap_5``,
-  ``clock_tree_1_1_1_2``, ``clock_tap_11``) or within their own cell
-  (``pclk_delay_3``).
-- No full detailed route was run with the pre-route. Its run time, its
-  violation count, the antennas of the clock nets, whose stacks now climb to
-  met3 at every pin, and the timing on extracted wire are not known.
-- The trials set the signal nets aside, so the pre-route's effect on their
-  congestion was seen only in the window. The rule check marks rule 1 of
-  the window's database as partly not evaluated, because the four nets left
-  to the main route lie outside the window and stayed unrouted there.
-- The placement cure was not tried with the redesigned tree, and it is not
-  in the flow.
+- Rule 1 is not zero. The cure that the router honours on partial routes,
+  the pre-route, stops the full detailed route with DRT-0218, and the
+  reroute after the main route stops with DRT-1231. Neither is in the flow.
+- The cause of DRT-0218 after the pre-route was not confirmed. Moving the
+  clock cells off their neighbours' pins (the placement cure above) or
+  leaving those pins' access points free of the frozen stacks are the next
+  trials.
+- The three nets that the pre-route left to the main route need room for
+  the via stack away from the grid's via pads (``clock_tree_1_1_1_2``,
+  ``clock_tap_11``) or within their own cell (``pclk_delay_2``).
+- The placement cure was not tried with the redesigned tree.

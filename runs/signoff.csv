@@ -3,18 +3,18 @@ bgs,bench_accum_cycles,6000
 bgs,bench_accum_events,24000
 bgs,bench_drain_cycles,1023
 bgs,bench_generators,2
-bgs,cell_area_um2,323493
+bgs,cell_area_um2,324794
 bgs,core_area_um2,5.6736e+06
 bgs,die_area_um2,5.77689e+06
 bgs,drain_cycles_per_generator,2046
 bgs,events_per_cycle,4
-bgs,excepted_endpoints,4174
+bgs,excepted_endpoints,4220
 bgs,exceptions,12
-bgs,hold_slack_ns,0.126409
+bgs,hold_slack_ns,0.115598
 bgs,max_delays_ns,13.333
 bgs,period_ns,13.333
-bgs,power_mw,97.8679
-bgs,setup_slack_ns,0.549822
+bgs,power_mw,98.0394
+bgs,setup_slack_ns,0.537563
 bgs,synth_cells,32302
-bgs,timed_endpoints,20558
-bgs,wire_length_um,2.11744e+06
+bgs,timed_endpoints,20581
+bgs,wire_length_um,2.12073e+06

@@ -2,7 +2,13 @@
 #
 # Run as: openroad -no_init -no_splash -exit -python scripts/layout_picture.py --odb X.odb --png X.png
 # Macros are drawn dark blue, standard-cell density in grey (black is full),
-# clock-tree cells orange, and block pins red.
+# clock-tree cells orange, and block pins red. With --guides the grey shows
+# instead, for each routing cell, the number of nets with a route guide in it
+# on its fullest layer of met2, met3 and met4 against that layer's tracks
+# across the cell, from white (none) through yellow to red (as many nets as
+# tracks). A net whose guide only reaches a pin counts as a whole track, so
+# this is an upper bound of the use. met1 is left out, where pin access fills
+# the guides.
 import argparse
 import struct
 import zlib
@@ -14,6 +20,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--guides", action="store_true")
 args = parser.parse_args()
 
 tech = Tech()
@@ -56,16 +63,48 @@ for inst in block.getInsts():
             if is_clock:
                 clock[y][x] = True
 
+# Count the nets with a guide in each routing cell and layer
+use = None
+if args.guides:
+    gcell = 6900
+    columns = die.dx() // gcell + 1
+    cells_y = die.dy() // gcell + 1
+    tracks = {}
+    for layer in block.getDataBase().getTech().getLayers():
+        if layer.getType() == "ROUTING" and layer.getName() in ("met2", "met3", "met4"):
+            tracks[layer.getName()] = gcell / layer.getPitch()
+    taken = {name: {} for name in tracks}
+    for net in block.getNets():
+        for guide in net.getGuides():
+            name = guide.getLayer().getName()
+            if name not in taken:
+                continue
+            box = guide.getBox()
+            for gy in range(box.yMin() // gcell, (box.yMax() - 1) // gcell + 1):
+                for gx in range(box.xMin() // gcell, (box.xMax() - 1) // gcell + 1):
+                    taken[name][(gx, gy)] = taken[name].get((gx, gy), 0) + 1
+    use = {}
+    for name, counts in taken.items():
+        for key, count in counts.items():
+            use[key] = max(use.get(key, 0.0), count / tracks[name])
+    print(f"layout_picture: guides cover {len(use)} of {columns * cells_y} routing cells")
+
 # Paint
 rows = []
 for y in range(height - 1, -1, -1):
     row = bytearray()
     for x in range(width):
-        fill = min(1.0, area[y][x])
-        if clock[y][x]:
+        if use is not None:
+            key = (int(x / scale + die.xMin()) // 6900, int(y / scale + die.yMin()) // 6900)
+            fill = min(1.0, use.get(key, 0.0))
+            if fill < 0.5:
+                colour = (255, 255, int(255 - 400 * fill))
+            else:
+                colour = (255, int(255 - 400 * (fill - 0.5)), 55)
+        elif clock[y][x]:
             colour = (230, 120, 20)
         else:
-            level = int(255 - 215 * fill)
+            level = int(255 - 215 * min(1.0, area[y][x]))
             colour = (level, level, level)
         row += bytes(colour)
     rows.append(row)

@@ -9,22 +9,23 @@ probability, removes the pile-up-shaped expected background from every bin
 and streams the row to the peak detector on a 128-bit valid/ready bus. It has
 eight 512x32 SRAM macros and is configured over APB3 on its own clock.
 
-![Routed layout of release 1.1](runs/route_release_1_1.png)
+![Routed layout of release 1.2](runs/route_release_1_2.png)
 
-The picture is the routed database of release 1.1 (macros blue, cell density
-grey, clock cells orange, pins red); runs/release_1_1.rst records that run.
+The picture is the routed database of release 1.2 (macros blue, cell density
+grey, clock cells orange, pins red); runs/release_1_2.rst records that run.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the flow of commit d0f6940, built by `make signoff` from a
-clean checkout with an empty build folder (runs/release_1_1.rst); the
-commits after it change only documents, run records and the pending list.
+Release 1.2 is the flow of commit 2356d4f, built by `make signoff` from a
+clean checkout with an empty build folder (runs/release_1_2.rst). The
+commits after it change documents, run records and the pending list, and
+turn on the antenna repair after detailed routing (below).
 **The block is not signed off.** The sign-off command's verdict was
 SIGNOFF OPEN (27 checks passed, antenna and clocks open on the pending
 list), and the project's rule and clock checks failed on rule 1 and the
 insertion delay, which stand on the pending list too, each with its figure
-and cause. Release 1.0 (commit 824d264,
-runs/release_1_0.rst) is the release before it.
+and cause. Release 1.1 (commit d0f6940, runs/release_1_1.rst) is the
+release before it.
 
 Closed: the RTL, the testbench (9 runs, mutants and coverage), the proof
 that covers the one surviving mutant, equivalence of the final netlist to
@@ -37,25 +38,31 @@ own check, the router's checks, clock tree skew, and manufacturability rules
 
 Open (misses, with the best figure and its cause in signoff/pending):
 
-- Clock insertion 3.851 ns at ss against 3.5 ns. The tree now has one
-  driver a net, nine cells from the port to a flip-flop; release 1.0's
-  parallel trunk reached 3.625 ns (runs/clock_tree.rst).
-- Clock pin slew at tt: 64 register clock pins over 150 ps (193 ps worst),
-  behind gates that the clock balance made small.
-- Manufacturability rule 1: 5,921 counts under the pin-access reading
-  (5,255 under the strict one), where the detailed router joins neighbouring
-  clock pins of one net on met1 and met2.
-- 107 nets over the antenna ratio after detailed routing.
+- Clock insertion 3.545 ns at ss against 3.5 ns, the best of three tree
+  designs (3.625 and 3.851 ns before); runs/clock_tree.rst gives a lower
+  bound of about 2.1 ns and what the rest is spent on.
+- Clock pin slew at tt: 2 register clock pins over 150 ps (152.9 ps), behind
+  one small gate whose routed leaf came out heavier than the balance's
+  estimate allowed for (64 pins and 193 ps on release 1.1).
+- Manufacturability rule 1: 5,506 counts under the pin-access reading
+  (5,099 under the strict one), where the detailed router joins neighbouring
+  clock pins of one net on met1 and met2. Routing those nets first on met3
+  and met4 cured it on partial routes but stopped the full route with
+  DRT-0218 (runs/rule1_trials.rst).
+- 91 nets over the antenna ratio after detailed routing. The repair after
+  detailed routing, on in the flow again from commit 7a03f2f, took release
+  1.2's global routes to 7 nets through the detailed route step
+  (runs/antenna_repair.rst); that database was not finished or signed off.
 
 ## Targets and results
 
-Figures of release 1.1 (commit d0f6940's flow, runs/release_1_1.rst) unless
+Figures of release 1.2 (commit 2356d4f's flow, runs/release_1_2.rst) unless
 the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.550 ns at ss in func (worst of both modes), +3.650 at tt, +4.449 at ff | sign-off, release |
-| Hold | 50 ps uncertainty, ss and ff | +0.564 ns at ss, +0.242 at tt, +0.126 at ff (worst of both modes) | sign-off, release |
+| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.538 ns at ss in func (worst of both modes), +3.566 at tt, +4.394 at ff | sign-off, release |
+| Hold | 50 ps uncertainty, ss and ff | +0.418 ns at ss, +0.231 at tt, +0.116 at ff (worst of both modes) | sign-off, release |
 | Cells | about 37,000 | 30,631 logic cells in the final netlist | sign-off size check, release |
 | Starting utilization, outline | 45%, 3:2 | 44.5% of the final synthesis in the outline fixed at RTL freeze (45.0% there): core 2,917.32 x 1,944.80 um, die 2,937.56 x 1,966.56 um | floorplan, release |
 | Accumulation rate | 4 events a cycle | 4.0 (24,000 in 6,000 cycles) | bench workload |
@@ -63,13 +70,14 @@ the source says otherwise.
 | First beat after row end | under 64 cycles | 49 cycles | bench |
 | E_k against N p (1-p)^k | within one count | 0.62 counts worst (two generators) | model/check_bound.py |
 | Mutants, coverage | 85% of 30, 70% of 20 control; 90% | 29 of 30 (the survivor proven equivalent by `make proof`), 20 of 20; 99.6% lines and branches | sign-off, release |
-| Clock insertion | at most 3.5 ns | 3.851 ns at ss, 2.211 at tt, 1.501 at ff, both modes (missed at ss) | scripts/check_clock.py, release |
-| Clock skew | at most 0.7 ns | tree skew 0.696 ns at ss, 0.406 at tt, 0.277 at ff, both modes | scripts/check_clock.py, release |
-| Clock pin slew | 150 ps at tt (sign-off) | 193.2 ps, 64 of 3,698 pins over (missed) | sign-off clocks, release |
+| Clock insertion | at most 3.5 ns | 3.545 ns at ss, 2.038 at tt, 1.379 at ff, both modes (missed at ss) | scripts/check_clock.py, release |
+| Clock skew | at most 0.7 ns | tree skew 0.607 ns at ss, 0.352 at tt, 0.233 at ff, both modes | scripts/check_clock.py, release |
+| Clock pin slew | 150 ps at tt (sign-off) | 152.9 ps, 2 of 3,698 pins over (missed) | sign-off clocks, release |
 | Clock gating | throughout | 93.0% of 3,697 flip-flops behind a gate | scripts/clock_gating.py, release |
-| Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 97.9 mW with the macros' allowance | sign-off, release |
-| Power | | 49.7 mW at tt on the workload: 8.1 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh, release |
-| Manufacturability rules | four counts of zero | 5,921 / 0 / 0 / 0 (rule 1 missed; 5,255 under the strict reading) | scripts/check_rules.py, release |
+| Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 98.0 mW with the macros' allowance | sign-off, release |
+| Power | | 49.8 mW at tt on the workload: 8.2 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh, release |
+| Manufacturability rules | four counts of zero | 5,506 / 0 / 0 / 0 (rule 1 missed; 5,099 under the strict reading) | scripts/check_rules.py, release |
+| Antennas | none over the ratio (sign-off) | 91 nets (missed) | sign-off antenna, release |
 | Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, release |
 | DRC, LVS | clean | clean (the kit's KLayout deck; Magic and Netgen), macros as black boxes | sign-off, release |
 
