@@ -14,8 +14,10 @@ same.
 Two starts stopped
 ------------------
 
-The first start, at commit 05b2d1f, also routed the clock nets above the
-gates in detail before the other nets (runs/rule1_trials.rst). The
+The first start, from a clone of commit b2cbe03 that was brought to
+05b2d1f before its detailed route step (the two differ only in that step),
+also routed the clock nets above the gates in detail before the other nets
+(runs/rule1_trials.rst). The
 pre-route itself ended as on the trials, but the main detailed route then
 stopped before its first iteration::
 
@@ -30,7 +32,7 @@ clone.
 The second start, at commit ef18ff1, also ran the antenna repair after
 detailed routing, in five rounds with the non-default rules lifted for its
 incremental global route (runs/antenna_repair.rst). The main detailed route
-ended with no violation in its 7th iteration, and the first round of the
+ended with no violation in its 7th iteration, counted from 0, and the first round of the
 repair found 91 nets over the ratio and placed 339 diodes, of which it
 removed 27 again from nine clock nets. The detailed route of the repaired
 nets then stopped before routing::
@@ -54,8 +56,8 @@ placement, clock tree, routing, the finished layout and the hand-off views,
 then ran the sign-off command beside the project's own checks and the power
 report last, in about 81 minutes at eight threads. Its clock tree step and
 global routes match the second start's (the same clock sink figures at both
-steps, no overflow). The detailed router reached no violation in its 8th
-iteration (1,889 s). runs/signoff.csv holds the figures that the run wrote
+steps, no overflow). The detailed router reached no violation in its 7th
+iteration, counted from 0 (1,889 s). runs/signoff.csv holds the figures that the run wrote
 with ``--record``. The command's verdict::
 
    SIGNOFF OPEN bgs (not signed off): 27 passed; open: antenna, clocks; not applicable: frozen, rebuilt, levels, faults, record
