@@ -18,7 +18,8 @@ grey, clock cells orange, pins red); runs/release_1_2.rst records that run.
 
 Release 1.2 is the flow of commit 2356d4f, built by `make signoff` from a
 clean checkout with an empty build folder (runs/release_1_2.rst). The
-commits after it change documents, run records and the pending list, and
+commits after it change documents, run records, the pending list and a
+picture option of scripts/layout_picture.py, and
 turn on the antenna repair after detailed routing (below).
 **The block is not signed off.** The sign-off command's verdict was
 SIGNOFF OPEN (27 checks passed, antenna and clocks open on the pending
