@@ -277,10 +277,10 @@ not yet committed.
      - release_1_2.rst
    * - antenna repair after routing, from release 1.2's global routes
      - 7a03f2f (working tree)
-     - detailed route, five repair rounds
-     - -
-     - -
-     - -
+     - GDS, part of sign-off
+     - +0.535
+     - 0
+     - +0.123
      - 0
      - 0
      - -

@@ -299,7 +299,43 @@ clock nets above the gates (``clock_tree_1_1_1_0``, ``clock_tree_1_1_1_3``,
 ``clock_tap_4``), which get jumpers only, and one net into a histogram bank
 pin (``g_lane[2].u_lane/u_bank/net12836``). The step took 68 minutes with
 the five rounds, on six threads that shared the machine with the release
-run. This database was not finished, extracted or signed off.
+run.
+
+The database was then finished (``make final``), its hand-off views were
+written (``make handoff``), and the sign-off command ran the routing,
+electrical, slack, clocks and antenna checks on it (``--only``, with an
+output folder of its own), beside ``scripts/check_clock.py`` and
+``scripts/check_rules.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - With the repair after routing
+   * - Nets over the antenna ratio (sign-off)
+     - 91
+     - 7
+   * - Worst setup, worst hold, all modes and corners
+     - +0.538, +0.116 ns
+     - +0.535, +0.123 ns
+   * - Slew, capacitance and fanout misses
+     - 0
+     - 0
+   * - Register clock pins over 150 ps at tt
+     - 2 (152.9 ps)
+     - 2 (153.2 ps)
+   * - Clock insertion at ss, tree skew at ss
+     - 3.545, 0.607 ns
+     - 3.523, 0.586 ns
+   * - Rule 1, pin-access reading
+     - 5,506
+     - 5,696 (5,298 strict)
+
+The seven nets are the six clock nets above and one input of a histogram
+bank (``din0[31]`` of lane 2, 14,541.7 against 12,893.5 on met4). The other
+sign-off checks (DRC, LVS, power, drop and the checks of the netlist and
+bench) were not run on this database, which is not a release.
 
 What was not run
 ----------------

@@ -52,8 +52,10 @@ Open (misses, with the best figure and its cause in signoff/pending):
   DRT-0218 (runs/rule1_trials.rst).
 - 91 nets over the antenna ratio after detailed routing. The repair after
   detailed routing, on in the flow again from commit 7a03f2f, took release
-  1.2's global routes to 7 nets through the detailed route step
-  (runs/antenna_repair.rst); that database was not finished or signed off.
+  1.2's global routes to 7 nets (six clock nets above the gates and one bank
+  input), with setup +0.535 ns, hold +0.123 ns and no electrical miss in
+  the sign-off command's checks on that database, and rule 1 at 5,696
+  (runs/antenna_repair.rst). It was not a release run.
 
 ## Targets and results
 
