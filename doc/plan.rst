@@ -611,8 +611,9 @@ stay at least 30 ps before the latest, the slew at the clock pins stays at
 most 0.22 ns and the slew inside the tree at most 0.40 ns (ss). Taps can end
 as delay buffers (``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``). A gate becomes
 ``sdlclkp_2`` or ``sdlclkp_1`` only where the smaller gate still drives its
-leaf net within 135 ps at tt with the load taken at 1.4 times its placement
-estimate, because the routed leaf nets carry about that much more. From the
+leaf net within 135 ps at tt with the load taken at 1.85 times its placement
+estimate. On release 1.2 the routed leaf nets carried 1.02 times their
+estimate on average and 1.83 times at worst (runs/clock_antennas.rst). From the
 tt Liberty tables at an input slew of 53 ps, that is a load of at most
 0.041 pF for ``sdlclkp_4``, 0.024 pF for ``sdlclkp_2`` and 0.0125 pF for
 ``sdlclkp_1``. The 15 ps under the sign-off's 150 ps limit covers the leaf
@@ -762,14 +763,27 @@ cured that on partial routes but stopped the full route
 (runs/rule1_trials.rst), so the flow does not yet meet rule 1.
 
 Antennas are repaired on the global routes before detailed routing, and
-again after it in up to five rounds. Clock nets get jumpers only, never a
-diode, so that their pins stay within rule 1. The repair after detailed
-routing takes the non-default rules off every net for its incremental
-global route, which otherwise stops with a heap underflow (GRT-0183) in this
-OpenROAD, and puts them back before the repaired nets are routed again. It
-also clears the congestion mark that its incremental route leaves on the
-guides, which the detailed router refuses (DRT-0352). Release 1.2 was built
-without this repair (runs/antenna_repair.rst).
+again after it in up to five rounds. The flow's repair gives the clock nets
+jumpers only. The clock nets above the gates get their own diodes
+(``flow/clock_diodes.tcl``), each beside an input and joined to the net like
+any other pin, so that the router reaches it through a via stack from met3
+and rule 1 holds. The clock tree step puts one beside the input of every
+tap and tree cell other than ``clkinv_8`` and ``clkinv_16``, since the
+global routes do not foretell the met3 runs into those inputs. Before
+detailed routing every input on these nets that is over half its limit on
+the global routes, its diodes counted, gets one more. The repair after
+detailed routing then finds nothing to do on these nets and leaves their
+wires as they are, which it reports.
+
+The repair after detailed routing takes the non-default rules off every net
+for its incremental global route, which otherwise stops with a heap
+underflow (GRT-0183) in this OpenROAD, and puts them back before the
+repaired nets are routed again. It also clears the congestion mark that its
+incremental route leaves on the guides, which the detailed router refuses
+(DRT-0352, runs/antenna_repair.rst). A bank input that is still over the
+ratio after the five rounds gets a ``buf_2`` beside its pin
+(``flow/bank_input_eco.tcl``), because the bank's view gives the input
+0.06 um2 of gate area and no number of diodes covers its run.
 
 Power grid
 ----------

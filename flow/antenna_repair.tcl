@@ -9,10 +9,78 @@ source flow/padding.tcl
 # overflow either. The later repairs' incremental routes do, since each of
 # them ended with overflow (GRT-0116) after legalization.
 
-# Keep diodes off the clock nets. The repair cannot skip a net (it stops on a
-# dont_touch net and crashes on a special one), so every call, the flow's
-# own after detailed routing included, removes the diodes that it put on a
-# clock net. Those nets keep the jumpers that the repair gives them first.
+# Take the non-default rules off every net, and return them as a list of
+# nets and rules for rules_on
+proc ::rules_off {} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  return $rules
+}
+
+proc ::rules_on {rules} {
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
+# Write the guides of each net that has a congested one again without the
+# mark, and return the count of such nets
+proc ::clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set saved {}
+    set congested 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+      if {[$guide isCongested]} {
+        set congested 1
+      }
+    }
+    if {!$congested} {
+      continue
+    }
+    $net clearGuides
+    foreach entry $saved {
+      lassign $entry layer via_layer x0 y0 x1 y1 jumper to_term
+      set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+      set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+      odb::delete_Rect $rect
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+    incr cleared
+  }
+  return $cleared
+}
+
+# Each routed wire of the nets with a rule, by net name: its identity,
+# count of wire codes and length
+proc ::clock_wire_signatures {rules} {
+  set signatures {}
+  foreach {net rule} $rules {
+    set wire [$net getWire]
+    set signature none
+    if {$wire ne "NULL"} {
+      set signature [list [$wire getId] [$wire count] [$wire length]]
+    }
+    dict set signatures [$net getName] $signature
+  }
+  return $signatures
+}
+
+# Keep the repair's diodes off the clock nets. The repair cannot skip a net
+# (it stops on a dont_touch net and crashes on a special one), so every call,
+# the flow's own after detailed routing included, removes the diodes that it
+# put on a clock net. Those nets keep the jumpers that the repair gives them
+# first, and the diodes that flow/clock_diodes.tcl placed.
 #
 # After detailed routing the call also takes the non-default rules off every
 # net and puts them back when it returns. With the clock nets' double
@@ -37,21 +105,14 @@ if {[info commands ::repair_antennas_stock] eq ""} {
           dict set old_diodes [$inst getName] 1
         }
       }
-      foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL"} {
-          lappend rules $net $rule
-          $net setNonDefaultRule NULL
-        }
-      }
+      set rules [rules_off]
       puts "Antenna repair: non-default rules off [expr {[llength $rules] / 2}] nets"
     }
+    set wires_before [clock_wire_signatures $rules]
     try {
       set result [::repair_antennas_stock {*}$args]
     } finally {
-      foreach {net rule} $rules {
-        $net setNonDefaultRule $rule
-      }
+      rules_on $rules
     }
     set clock_net_ids {}
     foreach net [sta::find_all_clk_nets] {
@@ -64,7 +125,8 @@ if {[info commands ::repair_antennas_stock] eq ""} {
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isInputSignal] && [dict exists $clock_net_ids [$net getId]]} {
+        if {$net ne "NULL" && [$iterm isInputSignal] && [dict exists $clock_net_ids [$net getId]]
+            && ![string match clock_diode_* [$inst getName]]} {
           lappend removed [$net getName]
           $iterm disconnect
           odb::dbInst_destroy $inst
@@ -98,33 +160,19 @@ if {[info commands ::repair_antennas_stock] eq ""} {
 
       # Clear the congestion mark of the guides, which the detailed route
       # otherwise refuses (DRT-0352) after the repair's incremental route
-      set cleared 0
-      foreach net [$block getNets] {
-        set saved {}
-        set congested 0
-        foreach guide [$net getGuides] {
-          set box [$guide getBox]
-          lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isJumper] [$guide isConnectedToTerm]]
-          if {[$guide isCongested]} {
-            set congested 1
-          }
-        }
-        if {!$congested} {
-          continue
-        }
-        $net clearGuides
-        foreach entry $saved {
-          lassign $entry layer via_layer x0 y0 x1 y1 jumper to_term
-          set rect [odb::new_Rect $x0 $y0 $x1 $y1]
-          set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
-          odb::delete_Rect $rect
-          $guide setIsJumper $jumper
-          $guide setIsConnectedToTerm $to_term
-        }
-        incr cleared
-      }
+      set cleared [clear_congested_guides]
       puts "Antenna repair: congestion mark cleared on the guides of $cleared nets"
+
+      # The nets above the gates carry their own diodes and must come
+      # through with the wires they had, so that their rule 1 count stays
+      set rewired {}
+      dict for {name signature} [clock_wire_signatures $rules] {
+        if {[dict get $wires_before $name] ne $signature} {
+          lappend rewired $name
+        }
+      }
+      puts "Antenna repair: [llength $rewired] of [dict size $wires_before] nets above the gates\
+        rewired[expr {[llength $rewired] ? ": [join $rewired {, }]" : ""}]"
     }
     return $result
   }
@@ -187,10 +235,26 @@ puts "Hold in both modes after the repair:"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
+# Give a diode to each input on the nets above the gates that is over half
+# its antenna limit on the final global routes, and route the new pins
+source flow/clock_diodes.tcl
+set clock_inputs [clock_upper_inputs 0.5]
+global_route -start_incremental
+clock_legalize [lmap iterm $clock_inputs {clock_input_diode $iterm}]
+global_route -end_incremental -allow_congestion
+
 # Restore the crossings' exceptions and check the placement
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 check_placement -verbose
+
+# Give the nets above the gates their double spacing for detailed routing
+set clock_rule [[ord::get_db_block] findNonDefaultRule clock_double_spacing]
+set upper_clock_nets [clock_upper_nets]
+foreach net $upper_clock_nets {
+  $net setNonDefaultRule $clock_rule
+}
+puts "Clock routing: rule [$clock_rule getName] on [llength $upper_clock_nets] nets"
 
 # Report what is left on the global routes
 estimate_parasitics -global_routing

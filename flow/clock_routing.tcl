@@ -15,14 +15,14 @@ if {$clock_rule eq "NULL"} {
   set clock_rule [$block findNonDefaultRule clock_double_spacing]
 }
 
-# Assign the rule and mark the nets as clock nets. Note that the global
-# router drops the rule from its own model of a net that still crosses an
-# overflowed routing cell after its extra iterations (GRT-0273) and runs them
-# again. The overflow at the banks' edges never clears, so each such net
-# costs a round, but the net keeps the rule for detailed routing.
+# Mark the nets as clock nets. They get the rule only for detailed routing,
+# at the end of flow/antenna_repair.tcl. With the rule in its model the
+# global router swung around a few overflows at the banks' edges, dropped
+# the rule of the nets there (GRT-0273) and ran its extra iterations again,
+# which ended with overflow or a heap underflow on a clock net (GRT-0183,
+# runs/clock_antennas.rst). Its incremental routes stop the same way.
 foreach net $upper_clock_nets {
   $net setSigType CLOCK
-  $net setNonDefaultRule $clock_rule
 }
 
 # Route clock nets on met3 and met4. The global router applies this range to

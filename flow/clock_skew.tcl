@@ -8,12 +8,14 @@
 # timed once, and taken back where it overshoots.
 
 # A gate keeps a size that drives its leaf net within 135 ps at tt, with
-# the load taken at 1.4 times the placement estimate, because the routed
-# leaf nets carry about that much more (runs/route_pass4.rst). Balancing
-# by the slew at ss alone let 64 register clock pins reach 193 ps at tt
-# on release 1.1, over the sign-off's 150 ps. The loads (pF) come from the
-# tt Liberty tables at an input slew of 53 ps.
-set ::clock_leaf_load_factor 1.4
+# the load taken at 1.85 times the placement estimate. On release 1.2 the
+# routed leaf nets carried 1.02 times their estimate on average and 1.83
+# times at most (g_lane[2].u_lane/_2693_, whose two registers reached
+# 152.9 ps behind an sdlclkp_2). Balancing by the slew at ss alone let 64
+# register clock pins reach 193 ps at tt on release 1.1, over the
+# sign-off's 150 ps. The loads (pF) come from the tt Liberty tables at an
+# input slew of 53 ps.
+set ::clock_leaf_load_factor 1.85
 set ::clock_gate_max_load {sdlclkp_4 0.041 sdlclkp_2 0.024 sdlclkp_1 0.0125}
 set ::clock_margin 0.03
 set ::clock_register_slew_limit 0.22

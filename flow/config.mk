@@ -97,7 +97,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # Global route
 # flow/global_route_setup.tcl buffers signal nets longer than
 # BGS_MAX_WIRE_LENGTH (um) and gives the clock nets above the last buffer
-# level their layers and spacing (flow/clock_routing.tcl). Overflow stops
+# level their layers (flow/clock_routing.tcl). Overflow stops
 # the step. Allowed, it led the repair's incremental route into a heap
 # underflow on a clock net (GRT-0183, runs/release_1_1.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
@@ -114,7 +114,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # same routes cleared in their 23rd.
 # flow/antenna_repair.tcl repairs the antennas, then slews, loads and hold in
 # both modes on the global routes, with margins (% and ns) for the step from
-# their estimate to extracted wire (runs/long_nets.rst).
+# their estimate to extracted wire (runs/long_nets.rst). It then gives the
+# clock nets above the gates their remaining diodes and their double
+# spacing (flow/clock_diodes.tcl, runs/clock_antennas.rst).
 export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
 export BGS_ROUTED_SLEW_MARGIN = 35
 export BGS_ROUTED_CAP_MARGIN = 35
@@ -129,6 +131,11 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # signal nets needed all five rounds (runs/antenna_repair.rst).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# flow/bank_input_eco.tcl buffers each bank input that is still over the
+# antenna ratio after the repair rounds, beside its pin, and routes the
+# changed nets again
+export POST_DETAIL_ROUTE_TCL = flow/bank_input_eco.tcl
 
 # Finishing
 # The fill rules and the stream setup are run-time copies made by the

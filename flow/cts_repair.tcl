@@ -10,6 +10,12 @@ set_wire_rc -clock -layers {met3 met4}
 # Balance the core clock by sizing, then delay the APB clock to its arrival
 source flow/clock_skew.tcl
 source flow/clock_balance.tcl
+
+# Give the tree's small inputs their antenna diodes
+source flow/clock_diodes.tcl
+clock_tree_diodes
+
+# Legalize with the padding
 source flow/padding.tcl
 detailed_placement
 estimate_parasitics -placement
