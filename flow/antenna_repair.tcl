@@ -100,6 +100,12 @@ if {[info commands ::repair_antennas_stock] eq ""} {
     set rules {}
     set old_diodes {}
     if {$routed} {
+      # Keep the first detailed route, so that the rule check can compare
+      # the nets above the gates before and after the repair
+      if {![info exists ::unrepaired_route_written]} {
+        write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+        set ::unrepaired_route_written 1
+      }
       foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
           dict set old_diodes [$inst getName] 1
