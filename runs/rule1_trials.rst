@@ -297,10 +297,11 @@ What failed or was not checked
 - Rule 1 is not zero. The cure that the router honours on partial routes,
   the pre-route, stops the full detailed route with DRT-0218, and the
   reroute after the main route stops with DRT-1231. Neither is in the flow.
-- The cause of DRT-0218 after the pre-route was not confirmed. Moving the
-  clock cells off their neighbours' pins (the placement cure above) or
-  leaving those pins' access points free of the frozen stacks are the next
-  trials.
+- The cause of DRT-0218 after the pre-route was not confirmed here. It was
+  found later on release 1.2 (``rule1_preroute.rst``): the detailed router
+  keeps the pre-route's pin access for a second call in the same session.
+  The main route in a session of its own ended with no violation and rule 1
+  at 19.
 - The three nets that the pre-route left to the main route need room for
   the via stack away from the grid's via pads (``clock_tree_1_1_1_2``,
   ``clock_tap_11``) or within their own cell (``pclk_delay_2``).
