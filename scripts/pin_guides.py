@@ -1,8 +1,13 @@
 # Guides and access points of a net's pins
 
 import argparse
+import os
+import sys
 
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_geometry import placed, point_of
 
 # Run as: openroad -no_init -no_splash -exit -python scripts/pin_guides.py --odb X.odb --net NAME [--net NAME]
 # Prints each guide of the net with its mark of reaching a pin, then each
@@ -31,20 +36,6 @@ def um(value):
 
 def text(box):
     return f"({um(box[0])} {um(box[1])}) ({um(box[2])} {um(box[3])})"
-
-
-def placed(inst, x0, y0, x1, y1):
-    origin_x, origin_y = inst.getOrigin()
-    sign_x, sign_y = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}[inst.getOrient()]
-    xs = sorted((origin_x + sign_x * x0, origin_x + sign_x * x1))
-    ys = sorted((origin_y + sign_y * y0, origin_y + sign_y * y1))
-    return (xs[0], ys[0], xs[1], ys[1])
-
-
-# Access points are stored in the master's coordinates
-def point_of(access_point):
-    location = access_point.getPoint()
-    return (location.x(), location.y()) if hasattr(location, "x") else tuple(location)
 
 
 def overlaps(a, b):

@@ -1,10 +1,15 @@
 # Picture of one pin with its net's guides and the special wiring around it
 
 import argparse
+import os
+import sys
 import struct
 import zlib
 
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_geometry import placed, point_of
 
 # Run as: openroad -no_init -no_splash -exit -python scripts/pin_picture.py --odb X.odb --pin INST/PIN --png X.png
 # The window is --size um square around the pin, at --scale pixels per um.
@@ -36,14 +41,6 @@ chosen_inst = block.findInst(inst_name)
 chosen = chosen_inst.findITerm(pin_name)
 net = chosen.getNet()
 print(f"pin_picture: {args.pin} on net {net.getName()} in {args.odb}")
-
-
-def placed(inst, x0, y0, x1, y1):
-    origin_x, origin_y = inst.getOrigin()
-    sign_x, sign_y = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}[inst.getOrient()]
-    xs = sorted((origin_x + sign_x * x0, origin_x + sign_x * x1))
-    ys = sorted((origin_y + sign_y * y0, origin_y + sign_y * y1))
-    return (xs[0], ys[0], xs[1], ys[1])
 
 
 def pin_shapes(iterm):
@@ -186,8 +183,7 @@ for inst in block.getInsts():
         else:
             colour = (150, 150, 150)
         for point in iterm.getPrefAccessPoints():
-            location = point.getPoint()
-            x, y = (location.x(), location.y()) if hasattr(location, "x") else location
+            x, y = point_of(point)
             spot = placed(inst, x, y, x, y)
             cross(spot[0], spot[1], colour)
             points += 1
