@@ -18,7 +18,9 @@ which replaced release 1.0's parallel trunk, and CK-9 to CK-15 those of the
 review of its third design (root at the west end of the band, gates kept at
 the size that holds the leaf slew at tt) and of the routing changes of
 release 1.2. In both, the reviewer had the requirements and the changed plan
-only.
+only. SO-1 to SO-6 are the faults that release 1.2's sign-off run and the
+trials after it showed, with the fixes of release 1.3. They come from those
+runs, not from a separate review.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -496,3 +498,68 @@ see the case covered.
      - Both sentences are corrected. The margin covers the leaf wire's
        resistance and the estimate's error.
      - doc/plan.rst, Clocking
+   * - SO-1
+     - serious
+     - Clock inputs above the gates over the antenna ratio: 16 inputs on
+       release 1.2's first detailed route (``clock_tap_buffer_117/A``, a
+       ``clkbuf_8``, at 6.95 times the met3 limit), which the flow's repair
+       gives jumpers only. Two of them were at 0.07 and 0.10 of the limit
+       on their global routes, so the global routes cannot pick them.
+     - A diode beside every tap and tree input other than ``clkinv_8`` and
+       ``clkinv_16`` at the clock tree step, and one more before detailed
+       routing beside every input over half its limit on the global routes
+       (``flow/clock_diodes.tcl``, runs/clock_antennas.rst).
+     - Sign-off's antenna check (release 1.3: no net over the ratio);
+       ``scripts/antenna_step.py``
+   * - SO-2
+     - serious
+     - A bank input stays over the ratio after five rounds of the repair
+       after routing (``din0[31]`` of lane 2, met4 14,541.7 against
+       12,893.5), since the bank's view gives it 0.06 um2 of gate area.
+     - A ``buf_2`` beside each bank input still over the ratio after the
+       rounds, and a detailed route of the changed nets
+       (``flow/bank_input_eco.tcl``).
+     - Sign-off's antenna check (release 1.3: no bank input needed the
+       buffer)
+   * - SO-3
+     - serious
+     - Two register clock pins at 152.9 ps at tt behind an ``sdlclkp_2``
+       whose routed leaf carried 1.83 times its estimated load, where the
+       gate-size rule allowed for 1.4 times.
+     - The rule takes 1.85 times the estimate, the worst ratio on release
+       1.2 (``scripts/leaf_load.py``).
+     - Sign-off's clocks check (release 1.3: 121.3 ps at tt, none over)
+   * - SO-4
+     - minor
+     - The root net (1,662 um, 0.428 pF) switches with 0.42 ns of slew at
+       ss, over the balance's own 0.40 ns. No single cell drives it faster.
+     - None. A root split into one inverter for each first-level cell cut
+       the slew to 0.374 ns and the insertion delay by 0.027 ns on the
+       estimate, but put the tree skew at 0.713 ns, over 0.7 ns.
+     - Clock tree step report, runs/clock_antennas.rst
+   * - SO-5
+     - serious
+     - With the clock nets' double spacing in its model, the global router
+       swung around a few overflows at the ambient banks' read edge,
+       dropped the rule of a clock net (GRT-0273) and ended with 12
+       overflows, or with a heap underflow on a clock net (GRT-0183) when
+       given 60 extra iterations.
+     - The rule goes on the nets above the gates just before detailed
+       routing, which keeps to it. The global route then converged with no
+       overflow, but the level nets came out with 2.7% more wire, which
+       with the diodes put the insertion delay 0.1 ns later on release 1.3.
+     - The flow's global route step, which stops on overflow;
+       ``scripts/check_rules.py`` rule 1 spacing count
+   * - SO-6
+     - minor
+     - The repair after routing rewired clock nets above the gates and added
+       about 190 rule 1 counts on them (runs/antenna_repair.rst).
+     - Fixed in part. The nets above the gates carry their own diodes, so
+       the repair puts none on them, and its wrapper reports every such net
+       that it rewires anyway. The repair still moves cells to make room
+       for its diodes and routes their nets again: on release 1.3 rule 1 on
+       these nets rose from 6,588 on the first detailed route (kept as
+       ``5_2_route_unrepaired.odb``) to 6,626, on nine nets. Holding the
+       cells in place broke the padding.
+     - Route step log; ``scripts/check_rules.py`` on both databases
+       (runs/release_1_3.rst)

@@ -174,7 +174,7 @@ specification, section Timing budget.
 
 The specification allows the ``clk`` tree an insertion delay of at most
 3.5 ns from the ``clk`` pin to every register and macro clock pin, judged at
-ss, and a tree skew of at most 0.7 ns at every corner. Release 1.2 measures,
+ss, and a tree skew of at most 0.7 ns at every corner. Release 1.3 measures,
 with extracted parasitics (scripts/check_clock.py, both modes alike):
 
 .. list-table::
@@ -185,17 +185,17 @@ with extracted parasitics (scripts/check_clock.py, both modes alike):
      - Tree skew, no derate
      - Skew with derates less CRPR (for information)
    * - ``ss_100C_1v60``
-     - 3.545 ns (over the limit)
-     - 0.607 ns
-     - 0.783 ns
+     - 3.649 ns (over the limit)
+     - 0.671 ns
+     - 0.888 ns
    * - ``tt_025C_1v80``
-     - 2.038 ns
-     - 0.352 ns
-     - 0.469 ns
+     - 2.077 ns
+     - 0.384 ns
+     - 0.496 ns
    * - ``ff_n40C_1v95``
-     - 1.379 ns
-     - 0.233 ns
-     - 0.314 ns
+     - 1.399 ns
+     - 0.253 ns
+     - 0.327 ns
 
 The mean arrival at the registers of each corner is in the header of its
 Liberty view. Your chip clock tree must balance this insertion delay against
@@ -268,20 +268,23 @@ and ``clk`` flip-flops has a lockup latch there. ``scan_en`` holds every clock
 gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
 ``rst_n`` and ``presetn`` high while shifting to avoid resetting the chains.
 
-Open items at release 1.2
+Open items at release 1.3
 -------------------------
 
-The block is not signed off. These misses stand at release 1.2, each with its
-figure and cause in the repository's pending list:
+The sign-off command passes release 1.3, but the block does not meet two of
+its targets, each with its figure and cause in the repository's pending
+list:
 
-- The clock insertion delay at ss (table above), 0.045 ns over the limit.
-- 2 register clock pins over the 150 ps slew limit at tt (152.9 ps), behind
-  one clock gate.
+- The clock insertion delay at ss (table above), 0.149 ns over the limit.
+  Release 1.2 measured 3.545 ns with the same tree design.
 - Manufacturability rule 1: the clock nets above the gates leave met3 and
-  met4 on met1 and met2 where the detailed router joins neighbouring clock
-  pins of one net (5,506 counts under the pin-access reading). Rules 2, 3
-  and 4 hold.
-- 91 nets over the antenna ratio after detailed routing.
+  met4 on met1 and met2 where the detailed router joins neighbouring pins
+  of one net, antenna diodes included (6,626 counts under the pin-access
+  reading). Rules 2, 3 and 4 hold.
+
+The clock nets above the gates carry 192 antenna diodes (``diode_2``)
+beside their inputs. They load the tree like any other pin and are part of
+the hand-off netlist.
 
 Every figure that passes through an SRAM rests on its typical-only Liberty
 view, and is an estimate at the slow and fast corners. That includes the

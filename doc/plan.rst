@@ -627,7 +627,7 @@ Clock wires are estimated on met3 across and met4 up and down (``set_wire_rc
 alone, as release 1.0 did, the tree came out 0.5 ns earlier than on its
 global routes.
 
-The stages after the clock tree step of release 1.2 (runs/release_1_2.rst),
+The stages after the clock tree step of release 1.3 (runs/release_1_3.rst),
 on the placement's wire estimate at the slow corner with the 5% late derate,
 rising edge of ``clk``:
 
@@ -669,35 +669,35 @@ rising edge of ``clk``:
      - 901
      - 0.244
      - 0.297 to 0.311
-     - 0.224 to 0.244
+     - 0.225 to 0.244
    * - level 3
      - 8, of which 2 smaller
      - 1,523
-     - 0.382
-     - 0.276 to 0.429
-     - 0.197 to 0.396
+     - 0.383
+     - 0.278 to 0.430
+     - 0.199 to 0.398
    * - level 4
      - 24, of which 17 smaller
-     - 1,239
-     - 0.290
-     - 0.123 to 0.429
-     - 0.066 to 0.309
+     - 1,243
+     - 0.301
+     - 0.139 to 0.438
+     - 0.076 to 0.333
    * - tap
      - 169, of which 162 smaller
      - 247
      - 0.094
-     - 0.277 to 0.855
-     - 0.092 to 0.214
+     - 0.278 to 0.860
+     - 0.092 to 0.217
    * - gate
-     - 998, of which 607 smaller
+     - 998, of which 376 smaller
      - 90
      - 0.039
-     - 0.255 to 0.485
+     - 0.255 to 0.486
      - 0.066 to 0.208
 
-The latest sink is then 3.650 ns from the port with the late derate (an
-SRAM clock pin of the second histogram bank), against the 3.5 ns limit, and
-the tree skew is 0.644 ns. Every path spends 1.04 ns from the port to the
+The latest sink is then 3.663 ns from the port with the late derate
+(``u_prob/recip_q[22]``), against the 3.5 ns limit, and the tree skew is
+0.635 ns. The diodes on the tap and tree inputs cost 0.013 ns of it. Every path spends 1.04 ns from the port to the
 root's output, 0.65 ns in the first two levels, and at least 0.5 ns in the
 tap and the gate. The slowest paths add the longest nets of levels 3 and 4
 (1.2 to 1.5 mm, up to 0.38 pF), which the halving by count leaves in the
@@ -759,8 +759,13 @@ clock nets on lower layers. The detailed router keeps to the global route's
 guides only by routing cell, not by layer, so it joins neighbouring clock
 pins of one net on met1 and met2 and so breaks rule 1 at many pins. Routing
 these nets in detail before the others, with met3 as their lowest layer,
-cured that on partial routes but stopped the full route
-(runs/rule1_trials.rst), so the flow does not yet meet rule 1.
+and the others in a session of its own, cut rule 1 to 19 counts on a full
+route (runs/rule1_preroute.rst). The flow does not do it yet, because the
+antenna repair after routing cannot run on the frozen nets, so the flow
+does not meet rule 1. The global router sees only the layers of these nets,
+and their double spacing is given to them just before detailed routing,
+since the global router's model of the rule swung around a few overflows
+and ended in a heap underflow (runs/clock_antennas.rst).
 
 Antennas are repaired on the global routes before detailed routing, and
 again after it in up to five rounds. The flow's repair gives the clock nets

@@ -285,3 +285,43 @@ not yet committed.
      - 0
      - -
      - antenna_repair.rst
+   * - clock antennas, first global route of the trial
+     - e2239cc (working tree)
+     - global route (stopped, GRT-0116)
+     - -
+     - -
+     - -
+     - 12
+     - -
+     - -
+     - clock_antennas.rst
+   * - clock antennas, clock rule before detailed routing only
+     - e2239cc (working tree)
+     - GDS, part of sign-off
+     - +0.578
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 328,137
+     - clock_antennas.rst
+   * - clock pre-route, main route in a new session, from release 1.2's global routes
+     - 8bbdd1e (working tree)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - rule1_preroute.rst
+   * - release 1.3, clean checkout
+     - 274263c
+     - GDS, sign-off
+     - +0.578
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 328,137
+     - release_1_3.rst

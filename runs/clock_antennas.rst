@@ -213,3 +213,86 @@ repair trial (``antenna_repair.rst``) it buffered that one input; the
 detailed route took 2 minutes 49 seconds at four threads, ended with no
 violation, and left no bank input over the ratio (6 nets over, all clock
 nets, which that database routed without diodes).
+
+Repair after routing and the clock nets
+---------------------------------------
+
+On the trial's first detailed route no clock net was over the ratio, and
+the first round of the repair after routing put no diode on a clock net::
+
+   [INFO GRT-0012] Found 91 antenna violations.
+   [INFO GRT-0015] Inserted 381 diodes.
+   Antenna repair: removed 0 diodes from 0 clock nets
+   Antenna repair: 7 of 219 nets above the gates rewired: clock_tap_72, clock_tap_107, clock_tap_132, clock_tap_130, clock_tap_76, clock_tap_75, clock_tap_49
+
+The repair still rewired seven tap nets. Before it inserts its diodes it
+legalizes them by moving the cells around them (292 cells in that round),
+and it routes the nets of every moved cell again, gates on the tap nets
+among them. Holding every placed cell in place during the repair was tried
+on release 1.2's first detailed route: the repair then legalized only its
+diodes, but put 14 of them against padded cells, and the legalization that
+follows stopped (``[ERROR DPL-0033] detailed placement checks failed``,
+after ``Padding check failed (14)``). The flow therefore lets the repair
+move cells, and the rule check compares the nets above the gates on the
+first detailed route, which the flow keeps as ``5_2_route_unrepaired.odb``,
+with the finished layout.
+
+Trial through finishing
+-----------------------
+
+The trial (flow of 274263c from release 1.2's placement, eight threads for
+routing, four for the rest) was finished, its hand-off views were written,
+and the sign-off command ran its routing, electrical, slack, clocks and
+antenna checks on it (``--only``, output folder of its own), beside
+``scripts/check_clock.py`` and ``scripts/check_rules.py``. The five rounds
+of the repair after routing took the nets over the ratio from 91 to 11, 6,
+5, 3 and 0, and the bank input step found nothing to do. The antenna and
+clocks checks failed only on their pending rows, which had nothing left to
+cover::
+
+   fail pending/*: nothing fails under the pending row bgs:antenna: remove the row
+   slew/func/tt_025C_1v80: 121.3 ps (at most 150), u_regs/recip[3]$_DFFE_PN0P_/CLK; 0 of 3698 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Trial
+   * - Nets over the antenna ratio (sign-off)
+     - 91
+     - 0
+   * - Worst register clock pin slew at tt
+     - 152.9 ps, 2 pins over 150 ps
+     - 121.3 ps, none over
+   * - Worst setup, worst hold, all modes and corners
+     - +0.538, +0.116 ns
+     - +0.578, +0.098 ns
+   * - Insertion at ss, tt, ff (late derate)
+     - 3.545, 2.038, 1.379 ns
+     - 3.649, 2.077, 1.399 ns
+   * - Tree skew at ss, tt, ff
+     - 0.607, 0.352, 0.233 ns
+     - 0.671, 0.384, 0.253 ns
+   * - Rule 1, pin-access reading (strict)
+     - 5,506 (5,099)
+     - 6,626 (5,790)
+   * - Rules 2, 3 and 4
+     - 0, 0, 0
+     - 0, 0, 0
+
+Two figures moved the wrong way. The latest sink is the same register as in
+release 1.2 (``u_drain/issued_q[4]``), and its clock arrives 0.094 ns later.
+Of that, 0.050 ns comes at the third level's cell, whose input net
+``clock_tree_1_1`` was routed with 1,148 um of wire against 1,001 um, 0.025
+ns at the fourth level, whose net now also carries the ten diodes of its
+taps, and 0.016 ns at the tap. The nets above the gates have 1.5% more wire
+in all (2.7% on the levels above the taps). Their global routes no longer
+reserve the double spacing, so the detailed router detours where it cannot
+keep it on the guided tracks. Rule 1 rose by 1,120 counts, nearly all in
+runs that join two cells (5,519 against 4,314): each of the 192 diodes
+stands beside another pin of its net, and the router joins most such pairs
+on met1 and met2, as it does the neighbouring clock pins that make up the
+rest of the count. DRC, LVS, power, drop and the checks of the netlist and
+the bench were not run on the trial. Release 1.3 (``release_1_3.rst``) ran
+the same flow from a clean checkout and gave the same figures.

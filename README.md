@@ -9,63 +9,62 @@ probability, removes the pile-up-shaped expected background from every bin
 and streams the row to the peak detector on a 128-bit valid/ready bus. It has
 eight 512x32 SRAM macros and is configured over APB3 on its own clock.
 
-![Routed layout of release 1.2](runs/route_release_1_2.png)
+![Routed layout of release 1.3](runs/route_release_1_3.png)
 
-The picture is the routed database of release 1.2 (macros blue, cell density
-grey, clock cells orange, pins red); runs/release_1_2.rst records that run.
+The picture is the routed database of release 1.3 (macros blue, cell density
+grey, clock cells orange, pins red); runs/release_1_3.rst records that run.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the flow of commit 2356d4f, built by `make signoff` from a
-clean checkout with an empty build folder (runs/release_1_2.rst). The
-commits after it change documents, run records, the pending list and a
-picture option of scripts/layout_picture.py, and
-turn on the antenna repair after detailed routing (below).
-**The block is not signed off.** The sign-off command's verdict was
-SIGNOFF OPEN (27 checks passed, antenna and clocks open on the pending
-list), and the project's rule and clock checks failed on rule 1 and the
-insertion delay, which stand on the pending list too, each with its figure
-and cause. Release 1.1 (commit d0f6940, runs/release_1_1.rst) is the
-release before it.
+Release 1.3 is the flow of commit 274263c, built by `make signoff` from a
+clean checkout with an empty build folder and judged with the pending list
+of commit aea1b72, which changes no file that the build reads
+(runs/release_1_3.rst). The commits after it change run records, documents,
+the pending list's texts and trial scripts only.
+
+**The sign-off command's verdict is SIGNOFF PASS, but the block does not
+meet its requirements.** The project's own checks, which cover the targets
+that the command does not measure, fail on two of them:
+
+- Manufacturability rule 1: 6,626 counts under the pin-access reading
+  (5,790 under the strict one) against zero. The detailed router joins
+  neighbouring pins of a clock net above the gates on met1 and met2, the
+  antenna diodes beside the clock inputs among them. Routing those nets
+  first, with the main route in a session of its own, gave 19 counts on a
+  full route (runs/rule1_preroute.rst), but is not in the flow, because
+  the antenna repair after routing cannot run on it and 337 nets were left
+  over the antenna ratio.
+- Clock insertion: 3.649 ns at ss against 3.5 ns. The best figure is
+  release 1.2's 3.545 ns, from the third of three tree designs, with a lower
+  bound of about 2.1 ns (runs/clock_tree.rst). Release 1.3 lost 0.1 ns of
+  it to the clock rule's move out of the global route and to the antenna
+  diodes (runs/clock_antennas.rst).
+
+The requirements call the job done when the block signs off with all four
+rule checks at zero, so the block is not ready for hand-off as done. Both
+misses stand in signoff/pending with their figures and causes. Release 1.2
+(commit 2356d4f, runs/release_1_2.rst) is the release before it.
 
 Closed: the RTL, the testbench (9 runs, mutants and coverage), the proof
 that covers the one surviving mutant, equivalence of the final netlist to
 the synthesized one and to the RTL, gate-level simulation, clock-domain
 crossings, placement, the power grid and static drop, DRC and LVS, setup and
-hold in both modes at every corner, slew, capacitance and fanout, scan shift
-through all eight chains, the four-state reset, the hand-off views and their
-own check, the router's checks, clock tree skew, and manufacturability rules
-2, 3 and 4.
+hold in both modes at every corner, slew, capacitance and fanout, antennas,
+clock pin slew at tt, scan shift through all eight chains, the four-state
+reset, the hand-off views and their own check, the router's checks, clock
+tree skew, and manufacturability rules 2, 3 and 4.
 
-Open (misses, with the best figure and its cause in signoff/pending):
-
-- Clock insertion 3.545 ns at ss against 3.5 ns, the best of three tree
-  designs (3.625 and 3.851 ns before); runs/clock_tree.rst gives a lower
-  bound of about 2.1 ns and what the rest is spent on.
-- Clock pin slew at tt: 2 register clock pins over 150 ps (152.9 ps), behind
-  one small gate whose routed leaf came out heavier than the balance's
-  estimate allowed for (64 pins and 193 ps on release 1.1).
-- Manufacturability rule 1: 5,506 counts under the pin-access reading
-  (5,099 under the strict one), where the detailed router joins neighbouring
-  clock pins of one net on met1 and met2. Routing those nets first on met3
-  and met4 cured it on partial routes but stopped the full route with
-  DRT-0218 (runs/rule1_trials.rst).
-- 91 nets over the antenna ratio after detailed routing. The repair after
-  detailed routing, on in the flow again from commit 7a03f2f, took release
-  1.2's global routes to 7 nets (six clock nets above the gates and one bank
-  input), with setup +0.535 ns, hold +0.123 ns and no electrical miss in
-  the sign-off command's checks on that database, and rule 1 at 5,696
-  (runs/antenna_repair.rst). It was not a release run.
+Open: rule 1 and the clock insertion delay (above).
 
 ## Targets and results
 
-Figures of release 1.2 (commit 2356d4f's flow, runs/release_1_2.rst) unless
+Figures of release 1.3 (commit 274263c's flow, runs/release_1_3.rst) unless
 the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.538 ns at ss in func (worst of both modes), +3.566 at tt, +4.394 at ff | sign-off, release |
-| Hold | 50 ps uncertainty, ss and ff | +0.418 ns at ss, +0.231 at tt, +0.116 at ff (worst of both modes) | sign-off, release |
+| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.578 ns at ss in func (worst of both modes), +3.364 at tt, +4.269 at ff | sign-off, release |
+| Hold | 50 ps uncertainty, ss and ff | +0.480 ns at ss, +0.200 at tt, +0.098 at ff (worst of both modes) | sign-off, release |
 | Cells | about 37,000 | 30,631 logic cells in the final netlist | sign-off size check, release |
 | Starting utilization, outline | 45%, 3:2 | 44.5% of the final synthesis in the outline fixed at RTL freeze (45.0% there): core 2,917.32 x 1,944.80 um, die 2,937.56 x 1,966.56 um | floorplan, release |
 | Accumulation rate | 4 events a cycle | 4.0 (24,000 in 6,000 cycles) | bench workload |
@@ -73,14 +72,14 @@ the source says otherwise.
 | First beat after row end | under 64 cycles | 49 cycles | bench |
 | E_k against N p (1-p)^k | within one count | 0.62 counts worst (two generators) | model/check_bound.py |
 | Mutants, coverage | 85% of 30, 70% of 20 control; 90% | 29 of 30 (the survivor proven equivalent by `make proof`), 20 of 20; 99.6% lines and branches | sign-off, release |
-| Clock insertion | at most 3.5 ns | 3.545 ns at ss, 2.038 at tt, 1.379 at ff, both modes (missed at ss) | scripts/check_clock.py, release |
-| Clock skew | at most 0.7 ns | tree skew 0.607 ns at ss, 0.352 at tt, 0.233 at ff, both modes | scripts/check_clock.py, release |
-| Clock pin slew | 150 ps at tt (sign-off) | 152.9 ps, 2 of 3,698 pins over (missed) | sign-off clocks, release |
+| Clock insertion | at most 3.5 ns | 3.649 ns at ss, 2.077 at tt, 1.399 at ff, both modes (missed at ss; best 3.545 ns on release 1.2) | scripts/check_clock.py, release |
+| Clock skew | at most 0.7 ns | tree skew 0.671 ns at ss, 0.384 at tt, 0.253 at ff, both modes | scripts/check_clock.py, release |
+| Clock pin slew | 150 ps at tt (sign-off) | 121.3 ps at the worst of 3,698 pins, none over | sign-off clocks, release |
 | Clock gating | throughout | 93.0% of 3,697 flip-flops behind a gate | scripts/clock_gating.py, release |
-| Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 98.0 mW with the macros' allowance | sign-off, release |
-| Power | | 49.8 mW at tt on the workload: 8.2 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh, release |
-| Manufacturability rules | four counts of zero | 5,506 / 0 / 0 / 0 (rule 1 missed; 5,099 under the strict reading) | scripts/check_rules.py, release |
-| Antennas | none over the ratio (sign-off) | 91 nets (missed) | sign-off antenna, release |
+| Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 98.2 mW with the macros' allowance | sign-off, release |
+| Power | | 50.0 mW at tt on the workload: 8.4 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh, release |
+| Manufacturability rules | four counts of zero | 6,626 / 0 / 0 / 0 (rule 1 missed; 5,790 under the strict reading) | scripts/check_rules.py, release |
+| Antennas | none over the ratio (sign-off) | none | sign-off antenna, release |
 | Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, release |
 | DRC, LVS | clean | clean (the kit's KLayout deck; Magic and Netgen), macros as black boxes | sign-off, release |
 
@@ -113,6 +112,8 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 | `scripts/check_views.py`, `scripts/plant_view_faults.py` | the hand-off views held to each other and to the ports, and the same check on planted faults |
 | `scripts/scan_shift.sh`, `scripts/four_state.sh` | scan shift and four-state simulations |
 | `scripts/power_workload.sh` | power at tt from the workload's activity, by unit |
+| `scripts/leaf_load.py`, `scripts/antenna_step.py` | the clock gates' routed against estimated leaf loads, and the antenna ratios of the clock nets above the gates on their global and detailed routes |
+| `scripts/preroute_trial.tcl`, `scripts/clock_preroute.tcl`, `scripts/pin_picture.py`, `scripts/pin_guides.py` | the clock pre-route trials of runs/rule1_preroute.rst, a picture of one pin with its guides and access points, and a listing of a net's guides and access points |
 | `python3 model/check_bound.py` | the E_k bound sweep |
 | `python3 model/gen_cases.py --check` | regenerates tests/cases and compares |
 
@@ -126,7 +127,7 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 | formal/ | SBY proof of a lane against a mutated copy, with models of the clock gate and the SRAM pins |
 | tests/cases/ | stimulus and expected beats written by model/gen_cases.py |
 | flow/ | constraints by mode, ORFS settings, synthesis with clock gating, floorplan generator, clock tree, hooks, hand-off |
-| scripts/ | own checks, the workload power and the layout picture |
+| scripts/ | own checks, the workload power, the layout picture and triage and trial scripts |
 | signoff/ | sign-off configuration, locked limits, pending misses |
 | doc/ | specification (plan.rst), interface, integration notes, review table |
 | runs/ | run table and records |
