@@ -22,8 +22,8 @@ of commit aea1b72, which changes no file that the build reads
 (runs/release_1_3.rst). The commits after it change run records, documents,
 the pending list's texts and trial scripts only.
 
-**The sign-off command's verdict is SIGNOFF PASS, but the block does not
-meet its requirements.** The project's own checks, which cover the targets
+**The sign-off command's verdict is SIGNOFF PASS, and its release bars
+(`--release`) pass too, but the block does not meet its requirements.** The project's own checks, which cover the targets
 that the command does not measure, fail on two of them:
 
 - Manufacturability rule 1: 6,626 counts under the pin-access reading
