@@ -75,7 +75,8 @@ with ``--record``. The command's verdict::
      - pass, no slew, capacitance or fanout miss at any corner
    * - clocks
      - pass: worst register clock pin slew 121.3 ps at tt against 150 ps
-       (``u_regs/recip[3]``), none over, both modes; port skew 0.353 ns
+       (``u_regs/recip[3]``), 28.7 ps of margin, none over, both modes;
+       port skew 0.353 ns
    * - antenna
      - pass: no net over the ratio
    * - placement, grid, ir, power, parasitics, corners, macros
