@@ -1,5 +1,9 @@
 # Repairs before detailed routing
 
+# Pin the thread count of this session, whose detailed route repeats only at
+# the same count
+set_thread_count $::env(BGS_ROUTE_THREADS)
+
 # Pad the flip-flops and large cells, since the repair legalizes its diodes
 # in this session
 source flow/padding.tcl

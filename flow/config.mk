@@ -118,6 +118,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # clock nets above the gates their remaining diodes and their double
 # spacing (flow/clock_diodes.tcl, runs/clock_antennas.rst).
 export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
+# The detailed router's result depends on its thread count, so the route
+# runs at the release's count whatever NUM_CORES is
+export BGS_ROUTE_THREADS = 8
 export BGS_ROUTED_SLEW_MARGIN = 35
 export BGS_ROUTED_CAP_MARGIN = 35
 export BGS_ROUTED_HOLD_MARGIN = 0.15
