@@ -73,8 +73,31 @@ cts:
 	BGS_CTS_ODB=$(RESULTS)/4_cts.odb BGS_MACRO_LIB=$(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/shift_hold.tcl
 
+# The route step runs in sessions: the global route, the repairs and clock
+# pre-route in rounds, the main detailed route, and the antenna repair after
+# it in rounds. The detailed router runs once a session. The rule check
+# compares the main route with the repaired one.
 route:
-	$(ORFS) do-route
+	rm -f $(RESULTS)/5_1_preroute.next $(RESULTS)/5_2_eco.next
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_global.odb
+	round=1; while [ -n "$$round" ]; do \
+		BGS_PREROUTE_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/clock_preroute_step.tcl \
+			RUN_LOG_NAME_STEM=5_1_preroute_$$round || exit 1; \
+		round=$$(cat $(RESULTS)/5_1_preroute.next 2>/dev/null); \
+	done
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_main.odb
+	round=1; while [ -n "$$round" ]; do \
+		BGS_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/antenna_eco.tcl \
+			RUN_LOG_NAME_STEM=5_2_antenna_$$round || exit 1; \
+		round=$$(cat $(RESULTS)/5_2_eco.next 2>/dev/null); \
+	done
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	for stage in route_main route; do \
+		openroad -no_init -no_splash -exit -python scripts/check_rules.py --odb $(RESULTS)/5_2_$$stage.odb \
+			--report $(REPORTS)/5_2_$${stage}_rules.rpt || grep -q '^Result: ' $(REPORTS)/5_2_$${stage}_rules.rpt || exit 1; \
+	done
 
 final: $(WORK_HOME)/finish/fill.json $(WORK_HOME)/finish/sky130hd.lyt
 	$(ORFS) do-finish

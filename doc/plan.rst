@@ -755,40 +755,84 @@ shift mode follows the flow's own repair after the clock tree
 
 Clock nets from the port to the gate inputs route on met3 and met4 at double
 spacing (rule 1 below). The nets from the gates to the sinks are the only
-clock nets on lower layers. The detailed router keeps to the global route's
-guides only by routing cell, not by layer, so it joins neighbouring clock
-pins of one net on met1 and met2 and so breaks rule 1 at many pins. Routing
-these nets in detail before the others, with met3 as their lowest layer,
-and the others in a session of its own, cut rule 1 to 19 counts on a full
-route (runs/rule1_preroute.rst). The flow does not do it yet, because the
-antenna repair after routing cannot run on the frozen nets, so the flow
-does not meet rule 1. The global router sees only the layers of these nets,
-and their double spacing is given to them just before detailed routing,
-since the global router's model of the rule swung around a few overflows
-and ended in a heap underflow (runs/clock_antennas.rst).
+clock nets on lower layers. Routed with the other nets, the detailed router
+joins neighbouring clock pins of one net on met1 and met2, because it keeps
+to the global route's guides only by routing cell, not by layer
+(runs/rule1_trials.rst). The nets above the gates are therefore routed in
+detail before all others, and ``make route`` runs in sessions:
 
-Antennas are repaired on the global routes before detailed routing, and
-again after it in up to five rounds. The flow's repair gives the clock nets
-jumpers only. The clock nets above the gates get their own diodes
-(``flow/clock_diodes.tcl``), each beside an input and joined to the net like
-any other pin, so that the router reaches it through a via stack from met3
-and rule 1 holds. The clock tree step puts one beside the input of every
-tap and tree cell other than ``clkinv_8`` and ``clkinv_16``, since the
-global routes do not foretell the met3 runs into those inputs. Before
-detailed routing every input on these nets that is over half its limit on
-the global routes, its diodes counted, gets one more. The repair after
-detailed routing then finds nothing to do on these nets and leaves their
-wires as they are, which it reports.
+.. list-table::
+   :header-rows: 1
 
-The repair after detailed routing takes the non-default rules off every net
+   * - Session
+     - Script
+     - Work
+   * - Global route
+     - ORFS ``global_route.tcl``
+     - long nets buffered, clock nets above the gates on met3 and met4
+   * - Repairs and pre-route, in rounds
+     - ``flow/clock_preroute_step.tcl``
+     - first round: antennas, slews, loads and hold on the global routes,
+       clock diodes and the double-spacing rule. Every round: the nets above
+       the gates routed alone and frozen. Last round: the other nets routed
+       globally around the frozen wiring, with antenna jumpers on those
+       guides
+   * - Main route
+     - ORFS ``detail_route.tcl``
+     - every other net, then the frozen nets' wires given back
+   * - Antenna repair, in rounds
+     - ``flow/antenna_eco.tcl``
+     - diodes and jumpers on the signal nets over the ratio, buffers at bank
+       inputs, with the clock nets frozen again
+
+The pre-route runs with met3 as the lowest routing layer and via access up
+to met3, so each pin is reached by a via stack inside its cell. A net that
+comes out clean is frozen as special wiring, widened on met3 and met4 by the
+rule's extra spacing, since the router keeps only the default spacing to
+special wiring. Its wire is kept as a property of the net and rebuilt after
+the main route. A net that the router leaves with a violation has the cell
+nearest the violation moved along its row, 1 um clear of the grid's via pad
+where the violation is against one, and an input that its routed wire leaves
+over 0.9 of the antenna limit gets a diode beside it. The next round then
+routes every net above the gates again. The last round gives the other
+nets' antennas jumpers only, since the repair's diode placement crashed with
+the frozen nets in the design, and it repairs no slews, loads or hold,
+because the timer does not see the frozen wires. The first round's diodes
+stay, and the antenna step after the main route adds the rest. The detailed router keeps its model
+of the design from one call to the next in a session, so a second call
+would use the first call's pin access and clear the wires of nets that were
+special at the first (runs/rule1_preroute.rst). Every session therefore calls
+it once, and each round is a session of its own. The detailed route runs at
+eight threads whatever ``NUM_CORES`` is, because its result depends on the
+thread count.
+
+The global router sees only the layers of these nets. Their double spacing
+is given to them for the detailed routes alone, since the global router's
+model of the rule swung around a few overflows and ended in a heap underflow
+(runs/clock_antennas.rst).
+
+The flow's antenna repair gives the clock nets jumpers only. The clock nets
+above the gates get their own diodes (``flow/clock_diodes.tcl``), each beside
+an input and joined to the net like any other pin, so that the pre-route
+reaches it through a via stack from met3. The clock tree step puts one beside
+the input of every tap and tree cell other than ``clkinv_8`` and
+``clkinv_16``, since the global routes do not foretell the met3 runs into
+those inputs. The first pre-route round gives one more to every input on
+these nets that is over half its limit on the global routes, its diodes
+counted, and each round one more to an input that its pre-routed wire leaves
+over 0.9 of the limit.
+
+The antenna repair after routing takes the non-default rules off every net
 for its incremental global route, which otherwise stops with a heap
 underflow (GRT-0183) in this OpenROAD, and puts them back before the
 repaired nets are routed again. It also clears the congestion mark that its
 incremental route leaves on the guides, which the detailed router refuses
 (DRT-0352, runs/antenna_repair.rst). A bank input that is still over the
-ratio after the five rounds gets a ``buf_2`` beside its pin
-(``flow/bank_input_eco.tcl``), because the bank's view gives the input
-0.06 um2 of gate area and no number of diodes covers its run.
+ratio gets a ``buf_2`` beside its pin (``flow/bank_input_eco.tcl``), because
+the bank's view gives the input 0.06 um2 of gate area and no number of
+diodes covers its run. The clock nets' cells are held in place, and their
+wires are frozen for the detailed route by the same round trip as in the
+pre-route, so the repair leaves their wires as they were.
 
 Power grid
 ----------

@@ -1,17 +1,11 @@
 # Repairs before detailed routing
 
-# Pin the thread count of this session, whose detailed route repeats only at
-# the same count
-set_thread_count $::env(BGS_ROUTE_THREADS)
+# Procedures of the pre-route step (flow/clock_preroute_step.tcl) and the
+# antenna step after routing (flow/antenna_eco.tcl). The repairs on global
+# routes leave a margin for the step from their estimate to extracted wire
+# (runs/long_nets.rst).
 
-# Pad the flip-flops and large cells, since the repair legalizes its diodes
-# in this session
-source flow/padding.tcl
-
-# Repair in a session of its own, from the saved global routes, which have
-# no overflow. The antenna repair's incremental route gets no allowance for
-# overflow either. The later repairs' incremental routes do, since each of
-# them ended with overflow (GRT-0116) after legalization.
+source flow/clock_diodes.tcl
 
 # Take the non-default rules off every net, and return them as a list of
 # nets and rules for rules_on
@@ -104,12 +98,6 @@ if {[info commands ::repair_antennas_stock] eq ""} {
     set rules {}
     set old_diodes {}
     if {$routed} {
-      # Keep the first detailed route, so that the rule check can compare
-      # the nets above the gates before and after the repair
-      if {![info exists ::unrepaired_route_written]} {
-        write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
-        set ::unrepaired_route_written 1
-      }
       foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
           dict set old_diodes [$inst getName] 1
@@ -188,88 +176,90 @@ if {[info commands ::repair_antennas_stock] eq ""} {
   }
 }
 
-# Repair with a margin of 30% on the ratio, so that detailed routing, which
-# moves wires, leaves few antennas
-repair_antennas -iterations 5 -ratio_margin 30
-
-# Legalize once more. Where the repair stacks many diodes around one pin it
-# can still leave one against a padded cell.
-detailed_placement
-check_placement -verbose
-
-# Use the flow's cells and the built tree's clocks
-set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
-
-# Repair slews and loads with the diodes in place. The repairs before and
-# after the first route see the nets before the antenna repair adds diodes
-# and moves their wires, and each incremental route can move other nets, so
-# the repair runs again until a pass changes nothing. The clock nets' misses
-# are left to the tree's own repair. The margins cover the step from the
-# global routes' estimate to extracted wire (runs/long_nets.rst).
-set misses -1
-for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -global_routing
-  set slews [sta::max_slew_violation_count]
-  set loads [sta::max_capacitance_violation_count]
-  puts "Design repair pass $pass: $slews slew and $loads capacitance misses on the global routes"
-  if {$slews + $loads == $misses} {
-    break
-  }
-  set misses [expr {$slews + $loads}]
-  global_route -start_incremental
-  repair_design -slew_margin $::env(BGS_ROUTED_SLEW_MARGIN) \
-    -cap_margin $::env(BGS_ROUTED_CAP_MARGIN) -verbose
+# Repair the signal nets' antennas with a margin of 30% on the ratio, so
+# that detailed routing, which moves wires, leaves few. Where the repair
+# stacks many diodes around one pin it can still leave one against a padded
+# cell, so the diodes are legalized once more.
+proc repair_signal_antennas {} {
+  repair_antennas -iterations 5 -ratio_margin 30
   detailed_placement
-  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+}
+
+# Repair slews and loads with the diodes in place. Each incremental route
+# can move other nets, so the repair runs again until a pass changes
+# nothing. The clock nets' misses are left to the tree's own repair.
+proc repair_global_design {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_propagated_clock [all_clocks]
+  set misses -1
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -global_routing
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    puts "Design repair pass $pass: $slews slew and $loads capacitance misses on the global routes"
+    if {$slews + $loads == $misses} {
+      break
+    }
+    set misses [expr {$slews + $loads}]
+    global_route -start_incremental
+    repair_design -slew_margin $::env(BGS_ROUTED_SLEW_MARGIN) \
+      -cap_margin $::env(BGS_ROUTED_CAP_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+  }
 }
 
 # Repair hold in both modes on the global routes. The flow's constraints free
 # scan_en, so shift paths are timed with them, and the clock crossings, which
 # only the shift mode times for hold, get their check back for the repair.
-# The margin covers the step from the global routes' estimate to extracted
-# wire, up to 0.155 ns at tt and 0.111 ns at ff on release 1.0's shift
-# endpoints, where the flow times only ss and ff (runs/long_nets.rst).
-unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
-estimate_parasitics -global_routing
-puts "Hold in both modes before the repair:"
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(BGS_ROUTED_HOLD_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-puts "Hold in both modes after the repair:"
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+# The margin covers up to 0.155 ns at tt and 0.111 ns at ff on release 1.0's
+# shift endpoints, where the flow times only ss and ff.
+proc repair_global_hold {} {
+  unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+  estimate_parasitics -global_routing
+  puts "Hold in both modes before the repair:"
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(BGS_ROUTED_HOLD_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  puts "Hold in both modes after the repair:"
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}
 
 # Give a diode to each input on the nets above the gates that is over half
 # its antenna limit on the final global routes, and route the new pins
-source flow/clock_diodes.tcl
-set clock_inputs [clock_upper_inputs 0.5]
-global_route -start_incremental
-clock_legalize [lmap iterm $clock_inputs {clock_input_diode $iterm}]
-global_route -end_incremental -allow_congestion
-
-# Restore the crossings' exceptions and check the placement
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-check_placement -verbose
+proc clock_upper_diodes {} {
+  set clock_inputs [clock_upper_inputs 0.5]
+  global_route -start_incremental
+  clock_legalize [lmap iterm $clock_inputs {clock_input_diode $iterm}]
+  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+}
 
 # Give the nets above the gates their double spacing for detailed routing
-set clock_rule [[ord::get_db_block] findNonDefaultRule clock_double_spacing]
-set upper_clock_nets [clock_upper_nets]
-foreach net $upper_clock_nets {
-  $net setNonDefaultRule $clock_rule
+proc clock_upper_rule {} {
+  set clock_rule [[ord::get_db_block] findNonDefaultRule clock_double_spacing]
+  set upper_clock_nets [clock_upper_nets]
+  foreach net $upper_clock_nets {
+    $net setNonDefaultRule $clock_rule
+  }
+  puts "Clock routing: rule [$clock_rule getName] on [llength $upper_clock_nets] nets"
 }
-puts "Clock routing: rule [$clock_rule getName] on [llength $upper_clock_nets] nets"
 
 # Report what is left on the global routes
-estimate_parasitics -global_routing
-puts "Electrical misses on the global routes:"
-report_check_types -max_slew -max_capacitance -violators -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+proc report_global_routes {} {
+  estimate_parasitics -global_routing
+  puts "Electrical misses on the global routes:"
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+}

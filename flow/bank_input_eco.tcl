@@ -4,8 +4,7 @@
 # run of more than about 14 um into one breaks the antenna ratio, and no
 # number of diodes covers more than about 410 um. Each bank input that is
 # still over the ratio after the repair rounds gets a buffer beside its pin,
-# and the changed nets are routed again.
-set block [ord::get_db_block]
+# and the changed nets are routed globally again.
 
 # Find the bank inputs over the ratio
 proc bank_inputs_over {report} {
@@ -29,10 +28,15 @@ proc bank_inputs_over {report} {
   return $pins
 }
 
-set pins [bank_inputs_over $::env(REPORTS_DIR)/drt_antennas_before_eco.log]
-puts "Bank input buffers: [llength $pins] bank inputs over the antenna ratio"
-
-if {[llength $pins]} {
+# Buffer the bank inputs over the ratio, legalize the buffers alone and
+# route the changed nets globally, and return the count of buffers
+proc bank_input_buffers {report} {
+  set block [ord::get_db_block]
+  set pins [bank_inputs_over $report]
+  puts "Bank input buffers: [llength $pins] bank inputs over the antenna ratio"
+  if {[llength $pins] == 0} {
+    return 0
+  }
   set rules [rules_off]
   global_route -start_incremental
 
@@ -49,7 +53,10 @@ if {[llength $pins]} {
     } else {
       set y [expr {[$bank yMax] + 3000}]
     }
-    set index [llength $buffers]
+    set index 0
+    while {[$block findInst bank_input_buffer_$index] ne "NULL"} {
+      incr index
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [list [get_pins [string map {\\ {}} $pin]]] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name bank_input_buffer_$index -net_name bank_input_$index
@@ -65,7 +72,6 @@ if {[llength $pins]} {
   }
 
   # Legalize the buffers alone, and route the nets that lost a pin again
-  source flow/clock_diodes.tcl
   clock_legalize $buffers
   check_placement -verbose
   foreach net $changed {
@@ -77,8 +83,5 @@ if {[llength $pins]} {
   global_route -end_incremental
   rules_on $rules
   puts "Bank input buffers: congestion mark cleared on the guides of [clear_congested_guides] nets"
-  detailed_route {*}$::all_args
-
-  set left [bank_inputs_over $::env(REPORTS_DIR)/drt_antennas_after_eco.log]
-  puts "Bank input buffers: [llength $left] bank inputs over the antenna ratio after the buffers"
+  return [llength $buffers]
 }

@@ -108,37 +108,38 @@ export BGS_MAX_WIRE_LENGTH = 800
 export POST_GLOBAL_ROUTE_TCL = flow/antenna_check.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Detailed route
-# Stop at the 40th iteration, converged or not. The release 1.0 run stopped
-# at the 20th with two met4 spacing violations at a bank's edge, which the
-# same routes cleared in their 23rd.
-# flow/antenna_repair.tcl repairs the antennas, then slews, loads and hold in
-# both modes on the global routes, with margins (% and ns) for the step from
-# their estimate to extracted wire (runs/long_nets.rst). It then gives the
-# clock nets above the gates their remaining diodes and their double
-# spacing (flow/clock_diodes.tcl, runs/clock_antennas.rst).
-export PRE_DETAIL_ROUTE_TCL = flow/antenna_repair.tcl
-# The detailed router's result depends on its thread count, so the route
-# runs at the release's count whatever NUM_CORES is
-export BGS_ROUTE_THREADS = 8
+# Pre-route
+# flow/clock_preroute_step.tcl runs the repairs on the global routes, routes
+# the clock nets above the gates on met3 and met4 alone and freezes them, in
+# rounds of one session each (runs/release_1_4.rst). An input that the
+# pre-routed wire leaves over 0.9 of its antenna limit gets a diode, since
+# that wire stays as it is. The repairs keep the margins (% and ns) for the
+# step from the global routes' estimate to extracted wire
+# (runs/long_nets.rst).
+export BGS_PREROUTE_ROUNDS = 6
+export BGS_PREROUTE_ANTENNA_SHARE = 0.9
 export BGS_ROUTED_SLEW_MARGIN = 35
 export BGS_ROUTED_CAP_MARGIN = 35
 export BGS_ROUTED_HOLD_MARGIN = 0.15
+
+# Detailed route
+# Stop at the 40th iteration, converged or not. The release 1.0 run stopped
+# at the 20th with two met4 spacing violations at a bank's edge, which the
+# same routes cleared in their 23rd. The detailed router's result depends on
+# its thread count, so every step that routes runs at the release's count
+# whatever NUM_CORES is. The frozen clock nets get their wires back after the
+# main route (flow/clock_release.tcl).
+export PRE_DETAIL_ROUTE_TCL = flow/detail_route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = flow/clock_release.tcl
+export BGS_ROUTE_THREADS = 8
 export DETAILED_ROUTE_END_ITERATION = 40
 
-# The flow's antenna repair after detailed routing runs through the wrapper
-# in flow/antenna_repair.tcl, which takes the non-default rules off for the
-# repair's incremental route (GRT-0183 with them), legalizes the new diodes
-# alone, and clears the congestion mark that the incremental route leaves on
-# the guides, which the detailed route refuses (DRT-0352). Release 1.1's
-# signal nets needed all five rounds (runs/antenna_repair.rst).
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-# flow/bank_input_eco.tcl buffers each bank input that is still over the
-# antenna ratio after the repair rounds, beside its pin, and routes the
-# changed nets again
-export POST_DETAIL_ROUTE_TCL = flow/bank_input_eco.tcl
+# The flow's antenna repair after detailed routing would route a second time
+# in the main route's session, so it is off. flow/antenna_eco.tcl repairs the
+# signal nets after the main route instead, in rounds of one session each,
+# and buffers the bank inputs that diodes cannot cover.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export BGS_ECO_ROUNDS = 5
 
 # Finishing
 # The fill rules and the stream setup are run-time copies made by the

@@ -277,7 +277,7 @@ release 1.3 routes without the pre-route, for three reasons:
 - It was run with the repairs before routing of 2356d4f, not with release
   1.3's clock diodes.
 
-The pre-route itself is kept as ``scripts/clock_preroute.tcl`` for the
+The pre-route itself was kept as ``scripts/clock_preroute.tcl`` for the
 trials.
 
 Guides written back
@@ -313,7 +313,11 @@ the end.
 Commands
 --------
 
-The trials ran from a checkout with the release's ``5_1_grt.odb``,
+The two trial scripts are those of commit 6fba6a8 (``git show
+6fba6a8:scripts/preroute_trial.tcl``, ``git show
+6fba6a8:scripts/clock_preroute.tcl``). The pre-route has since moved into the
+flow as ``flow/clock_preroute.tcl`` (``release_1_4.rst``). The trials ran
+from a checkout with the release's ``5_1_grt.odb``,
 ``5_1_grt.sdc`` and ``macros/`` copied into the scratch build ``$B``::
 
    PREROUTE_TRIAL=full PREROUTE_SCRIPT=scripts/clock_preroute.tcl \

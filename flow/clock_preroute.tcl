@@ -13,16 +13,17 @@
 # the other nets were set aside, and stop with DRT-0218. A later call would
 # also remove the wires of nets that were special at the session's first
 # call (runs/rule1_preroute.rst).
-proc clock_preroute {drc_report} {
+proc clock_preroute {drc_report {new_guides 0}} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_double_spacing]
   if {$rule eq "NULL"} {
     utl::error FLW 30 "Clock pre-route: no net has the rule clock_double_spacing"
   }
 
-  # Set the other nets aside for the clock nets' own route
+  # Set the other nets aside for the clock nets' own route. Nets frozen in
+  # an earlier round are special already and stay in place.
   set clock_nets {}
-  set aside {}
+  set ::clock_preroute_aside {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
@@ -31,11 +32,32 @@ proc clock_preroute {drc_report} {
       lappend clock_nets $net
       continue
     }
-    lappend aside $net
+    lappend ::clock_preroute_aside $net
     $net setSpecial
     $net clearGuides
   }
-  puts "Clock pre-route: [llength $clock_nets] nets above the gates, [llength $aside] nets set aside"
+  puts "Clock pre-route: [llength $clock_nets] nets above the gates to route,\
+    [llength $::clock_preroute_aside] nets set aside"
+
+  # Route the clock nets that lost their guides globally again, with the
+  # others set aside as well, so that the rest keep the global route step's
+  # guides
+  if {$new_guides} {
+    set kept {}
+    foreach net $clock_nets {
+      if {[llength [$net getGuides]]} {
+        $net setSpecial
+        lappend kept $net
+      }
+    }
+    puts "Clock pre-route: [expr {[llength $clock_nets] - [llength $kept]}] nets routed globally again"
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route -congestion_iterations 30 -verbose
+    foreach net $kept {
+      $net clearSpecial
+    }
+  }
 
   # Drop the access points that the global route step stored. With them
   # in place the router crashed writing its own back while the other nets
@@ -48,88 +70,155 @@ proc clock_preroute {drc_report} {
   detailed_route -droute_end_iter 20 -via_access_layer met3 -verbose 1 -output_drc $drc_report
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-  # Find the nets that the router left with violations
+  # Find the nets that the router left with violations, with the box of
+  # each net's first violation against the grid, or else of its first
   set unresolved {}
+  set grid_faults {}
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
+    set sources {}
     foreach line [split [read $handle] "\n"] {
       if {[regexp {^\s*srcs:} $line]} {
-        foreach source [regexp -all -inline {net:\S+} $line] {
-          dict set unresolved [string range $source 4 end] 1
+        set sources [regexp -all -inline {net:\S+} $line]
+      } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                 -> x0 y0 x1 y1 layer]} {
+        # Keep a net's first violation, or its first against the grid
+        set against_grid [expr {"net:VDD" in $sources || "net:VSS" in $sources}]
+        foreach source $sources {
+          set name [string range $source 4 end]
+          if {[$block findNet $name] eq "NULL" || [[$block findNet $name] getNonDefaultRule] ne $rule} {
+            continue
+          }
+          if {![dict exists $unresolved $name] || ($against_grid && ![dict exists $grid_faults $name])} {
+            dict set unresolved $name [list $x0 $y0 $x1 $y1 $layer]
+          }
+          if {$against_grid} {
+            dict set grid_faults $name 1
+          }
         }
+        set sources {}
       }
     }
     close $handle
   }
 
-  # Freeze the clean clock nets as special wiring, which the main route
-  # leaves in place. The copies on met3 and met4 are widened by the extra
-  # spacing of the clock rule, since the router keeps only the default
-  # spacing to another net's special wiring. The nets' own wires are kept as
-  # a property of the net and removed, because the router clears the wires of
-  # a special net, and the main route runs in a later session.
-  set tech [[ord::get_db] getTech]
-  set extra [expr {[[$rule getLayerRule [$tech findLayer met3]] getSpacing] \
-    - [[$tech findLayer met3] getSpacing]}]
-  set frozen 0
-  set rerouted {}
+  # Find the inputs that the routed wires leave over the antenna ratio, with
+  # a margin, since these wires stay as they are
+  set over_inputs {}
   foreach net $clock_nets {
-    if {[dict exists $unresolved [$net getName]]} {
-      lappend rerouted [$net getName]
-      odb::dbWire_destroy [$net getWire]
+    if {[dict exists $unresolved [$net getName]] || [$net getWire] eq "NULL"} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      lappend rerouted [$net getName]
-      continue
-    }
-    set swire [odb::dbSWire_create $net FIXED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set item [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $item]} {
-        set shape [$item cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          odb::dbSBox_create $swire $via $x $y NONE
-          foreach box [$via getBoxes] {
-            set layer [$box getTechLayer]
-            if {[$layer getName] in {met3 met4}} {
-              odb::dbSBox_create $swire $layer [expr {$x + [$box xMin] - $extra}] [expr {$y + [$box yMin] - $extra}] \
-                [expr {$x + [$box xMax] + $extra}] [expr {$y + [$box yMax] + $extra}] NONE
-            }
-          }
-          continue
-        }
-        set layer [$shape getTechLayer]
-        set grow [expr {[$layer getName] in {met3 met4} ? $extra : 0}]
-        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
-          [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+    dict for {pin share} [clock_pin_ratios $net] {
+      set iterm [$block findITerm $pin]
+      if {$share > $::env(BGS_PREROUTE_ANTENNA_SHARE) && $iterm ne "NULL"
+          && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        puts [format "Clock pre-route: %s on %s at %.2f of its antenna limit" $pin [$net getName] $share]
+        lappend over_inputs $iterm
       }
     }
-    odb::dbStringProperty_create $net clock_preroute_wire [clock_preroute_save $wire]
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr frozen
+  }
+  set over_nets {}
+  foreach iterm $over_inputs {
+    dict set over_nets [[$iterm getNet] getName] 1
   }
 
-  # Bring the other nets back and route them globally again around the
-  # frozen clock wiring. Note that this drops the jumpers that the antenna
-  # repair put into their guides.
-  foreach net $aside {
+  # Freeze the clean clock nets as special wiring, which the main route
+  # leaves in place
+  set frozen 0
+  foreach net $clock_nets {
+    if {[dict exists $unresolved [$net getName]] || [dict exists $over_nets [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      dict set unresolved [$net getName] {}
+      continue
+    }
+    clock_preroute_freeze $net
+    incr frozen
+  }
+  puts "Clock pre-route: $frozen nets frozen, [dict size $unresolved] with violations:\
+    [join [dict keys $unresolved] {, }]; [dict size $over_nets] over the antenna ratio:\
+    [join [dict keys $over_nets] {, }]"
+  return [dict create unresolved $unresolved over_inputs $over_inputs]
+}
+
+# Freeze a routed net as special wiring. The copies on met3 and met4 are
+# widened by the extra spacing of the clock rule, since the router keeps only
+# the default spacing to another net's special wiring. The net's own wire is
+# kept as a property of the net and removed, because the router clears the
+# wires of a special net, and the main route runs in a later session.
+proc clock_preroute_freeze {net} {
+  set tech [[ord::get_db] getTech]
+  set rule [$net getNonDefaultRule]
+  set extra [expr {[[$rule getLayerRule [$tech findLayer met3]] getSpacing] \
+    - [[$tech findLayer met3] getSpacing]}]
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net FIXED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        odb::dbSBox_create $swire $via $x $y NONE
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getName] in {met3 met4}} {
+            odb::dbSBox_create $swire $layer [expr {$x + [$box xMin] - $extra}] [expr {$y + [$box yMin] - $extra}] \
+              [expr {$x + [$box xMax] + $extra}] [expr {$y + [$box yMax] + $extra}] NONE
+          }
+        }
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set grow [expr {[$layer getName] in {met3 met4} ? $extra : 0}]
+      odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
+    }
+  }
+  odb::dbStringProperty_create $net clock_preroute_wire [clock_preroute_save $wire]
+  odb::dbWire_destroy $wire
+  $net setSpecial
+}
+
+# Return a frozen net to an unrouted ordinary net, for another round
+proc clock_preroute_thaw {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  set property [odb::dbStringProperty_find $net clock_preroute_wire]
+  if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+  }
+  $net clearSpecial
+}
+
+# Bring the nets that the pre-route set aside back
+proc clock_preroute_restore {} {
+  foreach net $::clock_preroute_aside {
     $net clearSpecial
   }
-  foreach net $clock_nets {
-    if {[$net isSpecial]} {
+  set ::clock_preroute_aside {}
+}
+
+# Route the other nets globally around the frozen clock wiring, with the
+# global route step's settings. The pre-route's access points, worked out
+# with via access to met3, are dropped first, so that the main route works
+# out its own.
+proc clock_preroute_global_route {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[odb::dbStringProperty_find $net clock_preroute_wire] ne "NULL"} {
       $net clearGuides
     }
   }
-  # Drop the pre-route's access points, which were worked out with via
-  # access to met3, so that the main route works out its own
   clock_preroute_clear_access
   set_global_routing_layer_adjustment met1 0.45
   set_global_routing_layer_adjustment met2 0.35
@@ -137,9 +226,7 @@ proc clock_preroute {drc_report} {
   set_global_routing_layer_adjustment met4 0.1
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -congestion_iterations 30 -allow_congestion -verbose
-
-  puts "Clock pre-route: $frozen nets frozen, [llength $rerouted] left to the main route: [join $rerouted {, }]"
+  global_route -congestion_iterations 30 -verbose
 }
 
 # Clear the pin access points stored in the database. The detailed router

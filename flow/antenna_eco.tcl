@@ -1,0 +1,128 @@
+# Antenna repair after routing
+
+# The Makefile runs this step in rounds after the main route, each in a
+# session of its own, while nets are over the antenna ratio. Each round
+# repairs the signal nets on the routed database with the clock nets above
+# the gates in place, buffers the bank inputs that diodes cannot cover,
+# freezes the clock nets by the same round trip of their wires as the
+# pre-route, routes the changed nets and gives the clock wires back. The
+# detailed router runs once a session, since a second call would clear the
+# wires of the nets that were frozen at its first (runs/rule1_preroute.rst).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_thread_count $::env(BGS_ROUTE_THREADS)
+set round $::env(BGS_ECO_ROUND)
+set last_round $::env(BGS_ECO_ROUNDS)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+source flow/padding.tcl
+source flow/antenna_repair.tcl
+source flow/clock_preroute.tcl
+source flow/bank_input_eco.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+file delete -force $results/5_2_eco.next
+
+# List the nets over the ratio, clock nets apart
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set nets {}
+  set name ""
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set name [string map {\\ {}} $name]
+    } elseif {[string match *VIOLATED* $line] && $name ne ""} {
+      dict set nets $name 1
+    }
+  }
+  close $handle
+  return [dict keys $nets]
+}
+set clock_rule [$block findNonDefaultRule clock_double_spacing]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $clock_rule} {
+    lappend clock_nets $net
+  }
+}
+set over [antenna_nets $reports/5_2_eco_antennas_before_$round.log]
+set clock_over [lmap name $over {expr {[[$block findNet $name] getNonDefaultRule] eq $clock_rule ? $name : [continue]}}]
+puts "Antenna step round $round: [llength $over] nets over the ratio, [llength $clock_over] of them clock nets\
+  above the gates[expr {[llength $clock_over] ? ": [join $clock_over {, }]" : ""}]"
+if {[llength $over] == 0} {
+  exit
+}
+
+# Keep the clock nets' cells in place and note their wires
+set held {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+proc wire_codes {nets} {
+  set codes {}
+  foreach net $nets {
+    dict set codes [$net getName] [expr {[$net getWire] eq "NULL" ? "none" : [clock_preroute_save [$net getWire]]}]
+  }
+  return $codes
+}
+set codes_before [wire_codes $clock_nets]
+
+# Buffer the bank inputs over the ratio, which no diode covers, or else
+# repair the signal nets. Either starts from a fully routed database, since
+# the repair crashed with nets without wires in the design (SIGSEGV in
+# GlobalRouter::mergeSegments).
+if {[llength [bank_inputs_over $reports/5_2_eco_bank_inputs_$round.log]]} {
+  bank_input_buffers $reports/5_2_eco_bank_inputs_$round.log
+} else {
+  repair_antennas -ratio_margin 10
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the changed nets with the clock nets frozen, then give their wires
+# back
+set frozen 0
+foreach net $clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    clock_preroute_freeze $net
+    incr frozen
+  }
+}
+puts "Antenna step round $round: $frozen clock nets frozen"
+detailed_route -output_drc $reports/5_2_eco_drc_$round.rpt -output_maze $results/maze_eco.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+clock_preroute_release
+
+# Compare the clock nets' wires with those before the round
+set codes_after [wire_codes $clock_nets]
+set changed {}
+dict for {name codes} $codes_before {
+  if {[dict get $codes_after $name] ne $codes} {
+    lappend changed $name
+  }
+}
+puts "Antenna step round $round: [expr {[llength $clock_nets] - [llength $changed]}] of [llength $clock_nets]\
+  clock nets above the gates have the same wire[expr {[llength $changed] ? ", changed: [join $changed {, }]" : ""}]"
+
+# Count what is left and run another round while rounds remain
+set left [antenna_nets $reports/5_2_eco_antennas_after_$round.log]
+puts "Antenna step round $round: [llength $left] nets over the ratio after the round"
+if {[llength $left] && $round < $last_round} {
+  set handle [open $results/5_2_eco.next w]
+  puts $handle [expr {$round + 1}]
+  close $handle
+}
+if {![design_is_routed]} {
+  utl::error FLW 34 "Antenna step: the design has unrouted nets"
+}
+orfs_write_db $results/5_2_route.odb

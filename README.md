@@ -19,8 +19,10 @@ grey, clock cells orange, pins red); runs/release_1_3.rst records that run.
 Release 1.3 is the flow of commit 274263c, built by `make signoff` from a
 clean checkout with an empty build folder and judged with the pending list
 of commit aea1b72, which changes no file that the build reads
-(runs/release_1_3.rst). The commits after it change run records, documents,
-the pending list's texts and trial scripts only.
+(runs/release_1_3.rst). The flow has changed since: the detailed route's
+thread count is fixed at eight, and the route step routes the clock nets
+above the gates first, in sessions of their own (doc/plan.rst, Clocking).
+No release has run that flow yet, so every figure below is release 1.3's.
 
 **The sign-off command's verdict is SIGNOFF PASS, and its release bars
 (`--release`) pass too, but the block does not meet its requirements.** The project's own checks, which cover the targets
@@ -103,7 +105,7 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into build/ |
 | `make macros` | run-time SRAM views (antenna areas, no 0.04 ns slew limit) |
-| `make cts`, `make route`, `make final` | later flow stages, each from the saved database before it |
+| `make cts`, `make route`, `make final` | later flow stages, each from the saved database before it; the route stage runs the global route, the repairs and clock pre-route, the main detailed route and the antenna repair after it, each in sessions of its own, with the detailed router at eight threads whatever `NUM_CORES` is |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, one SDC a mode and the rule report, in build/handoff/ |
 | `make proof` | SBY proof that a lane's `match_write_q` needs no reset, with a stuck copy that must fail, in build/proof/ |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
@@ -113,7 +115,8 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 | `scripts/scan_shift.sh`, `scripts/four_state.sh` | scan shift and four-state simulations |
 | `scripts/power_workload.sh` | power at tt from the workload's activity, by unit |
 | `scripts/leaf_load.py`, `scripts/antenna_step.py` | the clock gates' routed against estimated leaf loads, and the antenna ratios of the clock nets above the gates on their global and detailed routes |
-| `scripts/preroute_trial.tcl`, `scripts/clock_preroute.tcl`, `scripts/pin_picture.py`, `scripts/pin_guides.py` | the clock pre-route trials of runs/rule1_preroute.rst, a picture of one pin with its guides and access points, and a listing of a net's guides and access points |
+| `scripts/clock_wire.py` | routed wire of each clock net above the gates, for one or more layouts side by side |
+| `scripts/pin_picture.py`, `scripts/pin_guides.py` | a picture of one pin with its guides and access points, and a listing of a net's guides and access points (runs/rule1_preroute.rst) |
 | `python3 model/check_bound.py` | the E_k bound sweep |
 | `python3 model/gen_cases.py --check` | regenerates tests/cases and compares |
 
