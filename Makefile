@@ -78,20 +78,20 @@ cts:
 # it in rounds. The detailed router runs once a session. The rule check
 # compares the main route with the repaired one.
 route:
-	rm -f $(RESULTS)/5_1_preroute.next $(RESULTS)/5_2_eco.next
+	rm -f $(RESULTS)/5_1_preroute.next $(RESULTS)/5_2_eco.next $(RESULTS)/5_2_eco_retry_*.txt
 	$(ORFS) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_global.odb
 	round=1; while [ -n "$$round" ]; do \
 		BGS_PREROUTE_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/clock_preroute_step.tcl \
 			RUN_LOG_NAME_STEM=5_1_preroute_$$round || exit 1; \
-		round=$$(cat $(RESULTS)/5_1_preroute.next 2>/dev/null); \
+		round=$$(cat $(RESULTS)/5_1_preroute.next 2>/dev/null || true); \
 	done
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_main.odb
 	round=1; while [ -n "$$round" ]; do \
 		BGS_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/antenna_eco.tcl \
 			RUN_LOG_NAME_STEM=5_2_antenna_$$round || exit 1; \
-		round=$$(cat $(RESULTS)/5_2_eco.next 2>/dev/null); \
+		round=$$(cat $(RESULTS)/5_2_eco.next 2>/dev/null || true); \
 	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	for stage in route_main route; do \

@@ -32,7 +32,6 @@ proc antenna_nets {report} {
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-      set name [string map {\\ {}} $name]
     } elseif {[string match *VIOLATED* $line] && $name ne ""} {
       dict set nets $name 1
     }
@@ -99,8 +98,47 @@ foreach net $clock_nets {
   }
 }
 puts "Antenna step round $round: $frozen clock nets frozen"
-detailed_route -output_drc $reports/5_2_eco_drc_$round.rpt -output_maze $results/maze_eco.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Route the nets that an earlier try of this round named in DRT-1231 from
+# scratch. The router stopped on a register pin that this round did not
+# touch, saying that it had no access point, which it then had in the pin
+# access report. Such a try writes no database and the round starts again.
+set retry_file $results/5_2_eco_retry_$round.txt
+set retry_nets {}
+if {[file exists $retry_file]} {
+  set handle [open $retry_file]
+  set retry_nets [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+foreach name $retry_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "Antenna step round $round: $name routed again, named in DRT-1231 before"
+  }
+}
+utl::redirectStringBegin
+set status [catch {
+  detailed_route -output_drc $reports/5_2_eco_drc_$round.rpt -output_maze $results/maze_eco.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+} message]
+set output [utl::redirectStringEnd]
+puts $output
+if {$status} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]
+      && [llength $retry_nets] < $::env(BGS_ECO_RETRIES)} {
+    set net [[$block findITerm $pin] getNet]
+    set handle [open $retry_file a]
+    puts $handle [$net getName]
+    close $handle
+    set handle [open $results/5_2_eco.next w]
+    puts $handle $round
+    close $handle
+    puts "Antenna step round $round: DRT-1231 at $pin on [$net getName], the round starts again"
+    exit
+  }
+  error $message
+}
 clock_preroute_release
 
 # Compare the clock nets' wires with those before the round

@@ -139,7 +139,8 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # signal nets after the main route instead, in rounds of one session each,
 # and buffers the bank inputs that diodes cannot cover.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export BGS_ECO_ROUNDS = 5
+export BGS_ECO_ROUNDS = 8
+export BGS_ECO_RETRIES = 8
 
 # Finishing
 # The fill rules and the stream setup are run-time copies made by the

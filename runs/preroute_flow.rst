@@ -1,0 +1,133 @@
+Clock pre-route in the flow: trial on release 1.3
+==================================================
+
+This trial judged the route step of commit 1352269, which routes the clock
+nets above the gates before all others (``flow/clock_preroute_step.tcl``),
+on release 1.3's placement, clock tree and global routes. Each trial ran in
+a build folder of its own under /var/cache, with release 1.3's ``4_cts.odb``,
+``5_1_grt.odb`` (copied as ``5_1_grt_global.odb``), ``5_1_grt.sdc`` and
+run-time views, and the detailed router at seven threads (the flow pins
+eight). The commands are those of the Makefile's ``route`` target from the
+pre-route rounds on. The global route step was not run again, since its
+scripts are release 1.3's.
+
+The trial was developed while it ran, so its rounds came from three
+sessions of the script at different stages, as the table below says. The
+flow of commit 1352269 contains every fix that the table names.
+
+Pre-route rounds
+----------------
+
+Round 1 repaired the global routes as release 1.3 did before detailed
+routing (the signal antennas with diodes and jumpers, slews, loads and hold
+in both modes, the clock diodes and the double-spacing rule), then routed
+the 219 nets above the gates alone, with the other 37,103 nets set aside::
+
+   Clock pre-route: clock_tap_buffer_59/A on clock_tree_0_1_0_0 at 1.55 of its antenna limit
+   Clock pre-route: clock_tap_buffer_38/A on clock_tree_0_0_1_2 at 0.93 of its antenna limit
+   Clock pre-route: 214 nets frozen, 3 with violations: clock_tree_1_1_1_2, clock_tap_11, pclk_delay_2; 2 over the antenna ratio: clock_tree_0_1_0_0, clock_tree_0_0_1_2
+
+The three nets with violations are those of release 1.2's trial
+(``rule1_preroute.rst``), at the same places::
+
+   violation type: Metal Spacing
+     srcs: net:VDD net:clock_tree_1_1_1_2
+     bbox = (2209.9200, 1874.2450) - (2211.0900, 1874.7800) on Layer met3
+   violation type: Metal Spacing
+     srcs: net:VDD net:clock_tap_11
+     bbox = (1090.1200, 987.0000) - (1090.7900, 987.1950) on Layer met3
+   violation type: Metal Spacing
+     srcs: net:pclk_delay_2
+     bbox = (355.0550, 28.5650) - (355.4300, 28.8800) on Layer met3
+
+.. list-table:: What each round did
+   :header-rows: 1
+
+   * - Round
+     - Frozen
+     - Left with violations
+     - Over 0.9 of the antenna limit
+     - Change for the next round
+   * - 1
+     - 214
+     - ``clock_tree_1_1_1_2``, ``clock_tap_11``, ``pclk_delay_2``
+     - ``clock_tap_buffer_59/A`` (1.55), ``clock_tap_buffer_38/A`` (0.93)
+     - a diode beside each input; ``clock_tree_1_1_1_2_cell`` moved 1.84 um
+       west, off the pad from 2,209.50 to 2,211.10 um; ``clock_tap_buffer_11``
+       moved one site west, which the legalizer undid; ``pclk_delay_cell_2``
+       moved 1.84 um west and legalized at 3.22 um
+   * - 2
+     - 216
+     - ``clock_tap_11``, ``pclk_delay_2`` (the same boxes)
+     - ``clock_tap_buffer_59/A`` (1.50)
+     - a third diode beside it; the same two moves, the first undone again
+   * - 3
+     - 217
+     - ``clock_tap_11``, ``pclk_delay_2``
+     - none
+     - ``clock_tap_buffer_11`` moved 3.68 um west and ``pclk_delay_cell_2``
+       22.08 um west, each to the nearest free place at that distance with
+       an empty site on each side
+   * - 4
+     - 219
+     - none
+     - none
+     - none: the other nets were routed globally around the frozen wiring
+
+Each round's detailed route took about seven minutes at seven threads. The
+first two rounds showed three faults of the step, which the flow fixes:
+
+- A cell moved by one site was put back by the legalizer, because the spot
+  touched a padded neighbour. The move now goes to the nearest free place
+  at the wanted distance or more.
+- A round that routed only the changed nets beside the others' frozen
+  wiring ended its 20 iterations with more than 100 violations, nearly all
+  shorts and spacing faults on met3 between a rerouted net and a frozen net
+  at a shared cell (``clock_tree_0_0_0_2`` against ``clock_tap_12`` and
+  ``clock_tap_16``, for example). The likely cause is that the frozen copy
+  is widened by the rule's extra spacing, so the next pin's via stack no
+  longer fits. Every round after the first now routes all 219 nets again,
+  and only the changed nets get new global routes.
+- The frozen nets kept their guides, which the router read in the next
+  session and rejected (DRT-0218). The step clears them.
+
+The second diode beside ``clock_tap_buffer_59/A`` moved its ratio from
+1.55 to 1.50 of the limit only, and the third brought it under 0.9. The
+pre-route reaches every pin, diodes included, by a via stack of its own, so
+a diode counts for the input's met3 ratio only where the router joins the
+two on met3. That was not checked on the layout.
+
+Round 2 started from round 1's database after a one-off script cleared the
+guides of the eight changed nets, which is what the flow's step does at the
+end of a round. The first run of round 1 stopped in the move step on a Tcl
+error, and a second session of round 3 read the script while it was being
+edited and stopped. Neither wrote a database.
+
+The last round
+--------------
+
+The last round routes the other nets globally around the frozen wiring and
+repairs their antennas on those guides. The first attempts of this step ran
+the repairs of round 1 again and stopped:
+
+- The antenna repair's diode placement crashed (SIGSEGV in
+  ``grt::RepairAntennas::setDiodeLoc``, twice). A test on release 1.3's
+  global routes with 1,381 tree cells held in place, no frozen net and the
+  stored pin access kept repaired without a crash, so the held cells are not
+  the cause. Whether the frozen nets or the pin access that the step clears
+  before its global route cause it was not settled.
+- The timer read -3.361 ns of setup and -0.705 ns of hold on those guides,
+  against -0.276 ns and +0.045 ns before the pre-route, because the frozen
+  nets' wires are out of its view. The repairs of slews, loads and hold
+  therefore stay with round 1.
+- ``check_antennas`` crashed in the same session (SIGSEGV in
+  ``ant::wiresToPolygonSetMap``).
+
+The flow's last round gives jumpers only, and the diodes still needed come
+after the main route::
+
+   [INFO GRT-0012] Found 462 antenna violations.
+   [INFO GRT-0302] Inserted 206 jumpers for 193 nets.
+   [INFO GRT-0012] Found 275 antenna violations.
+
+These counts are on the global routes with the repair's 30% margin.
