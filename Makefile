@@ -29,7 +29,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/p
 PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl \
 	flow/place_report.tcl
 
-.PHONY: macros synth floorplan place check_floorplan cts route final handoff signoff proof clean
+.PHONY: macros synth floorplan place check_floorplan cts route route_prepare route_main final handoff signoff \
+	signoff_checks proof clean
 
 macros: $(MACROS)
 
@@ -74,11 +75,16 @@ cts:
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/shift_hold.tcl
 
 # The route step runs in sessions: the global route, the repairs and clock
-# pre-route in rounds, the main detailed route, and the antenna repair after
-# it in rounds. The detailed router runs once a session. The rule check
-# compares the main route with the repaired one.
+# pre-route in rounds (route_prepare), then the main detailed route and the
+# antenna repair after it in rounds (route_main). The detailed router runs
+# once a session. The rule check compares the main route with the repaired
+# one.
 route:
-	rm -f $(RESULTS)/5_1_preroute.next $(RESULTS)/5_2_eco.next $(RESULTS)/5_2_eco_retry_*.txt
+	$(MAKE) route_prepare
+	$(MAKE) route_main
+
+route_prepare:
+	rm -f $(RESULTS)/5_1_preroute.next
 	$(ORFS) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_global.odb
 	round=1; while [ -n "$$round" ]; do \
@@ -86,6 +92,9 @@ route:
 			RUN_LOG_NAME_STEM=5_1_preroute_$$round || exit 1; \
 		round=$$(cat $(RESULTS)/5_1_preroute.next 2>/dev/null || true); \
 	done
+
+route_main:
+	rm -f $(RESULTS)/5_2_eco.next $(RESULTS)/5_2_eco_retry_*.txt
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_main.odb
 	round=1; while [ -n "$$round" ]; do \
@@ -148,8 +157,9 @@ handoff:
 	ls -l $(HANDOFF)
 
 # Everything from a clean checkout: the layout, the hand-off, the sign-off
-# command and the project's own checks. Every check runs even when one before
-# it fails, and the target fails if any did. The sign-off command runs beside
+# command and the project's own checks (signoff_checks, which also runs
+# alone on a finished build). Every check runs even when one before it
+# fails, and the target fails if any did. The sign-off command runs beside
 # the project's checks, with its log in the reports folder; SIGNOFF_ARGS
 # passes options such as --record.
 signoff:
@@ -158,6 +168,9 @@ signoff:
 	$(MAKE) route
 	$(MAKE) final
 	$(MAKE) handoff
+	$(MAKE) signoff_checks
+
+signoff_checks:
 	mkdir -p $(WORK_HOME)/reports
 	status=0; \
 	signoff run signoff/bgs.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(WORK_HOME)/reports/signoff.log 2>&1 & \
