@@ -74,11 +74,18 @@ proc wire_codes {nets} {
 }
 set codes_before [wire_codes $clock_nets]
 
-# Buffer the bank inputs over the ratio, which no diode covers, or else
-# repair the signal nets. Either starts from a fully routed database, since
-# the repair crashed with nets without wires in the design (SIGSEGV in
-# GlobalRouter::mergeSegments).
-if {[llength [bank_inputs_over $reports/5_2_eco_bank_inputs_$round.log]]} {
+# Buffer the bank inputs over the ratio, which no diode covers, in the first
+# round and once only they are left, and repair the other signal nets in the
+# rounds between. A round does one or the other, so that each starts from a
+# fully routed database, since the repair crashed with nets without wires in
+# the design (SIGSEGV in GlobalRouter::mergeSegments).
+set bank_nets {}
+foreach pin [bank_inputs_over $reports/5_2_eco_bank_inputs_$round.log] {
+  dict set bank_nets [[[$block findITerm $pin] getNet] getName] 1
+}
+set other_nets [lmap name $over {expr {[dict exists $bank_nets $name] ? [continue] : $name}}]
+puts "Antenna step round $round: [dict size $bank_nets] bank input nets and [llength $other_nets] other nets over the ratio"
+if {[dict size $bank_nets] && ($round == 1 || [llength $other_nets] == 0)} {
   bank_input_buffers $reports/5_2_eco_bank_inputs_$round.log
 } else {
   repair_antennas -ratio_margin 10
