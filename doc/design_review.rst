@@ -19,8 +19,9 @@ review of its third design (root at the west end of the band, gates kept at
 the size that holds the leaf slew at tt) and of the routing changes of
 release 1.2. In both, the reviewer had the requirements and the changed plan
 only. SO-1 to SO-6 are the faults that release 1.2's sign-off run and the
-trials after it showed, with the fixes of release 1.3. They come from those
-runs, not from a separate review.
+trials after it showed, with the fixes of release 1.3, and SO-7 to SO-12
+those of the clock pre-route that release 1.4 puts into the flow. They come
+from those runs and trials, not from a separate review.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -563,3 +564,63 @@ see the case covered.
        cells in place broke the padding.
      - Route step log; ``scripts/check_rules.py`` on both databases
        (runs/release_1_3.rst)
+   * - SO-7
+     - serious
+     - Routed with the other nets, the detailed router joins neighbouring
+       pins of a clock net above the gates on met1 and met2, since it keeps
+       to the guides by routing cell and not by layer: rule 1 at 6,626 on
+       release 1.3.
+     - The nets above the gates are routed alone first, on met3 and met4
+       with via access to met3, and frozen as special wiring for the main
+       route (``flow/clock_preroute_step.tcl``, ``flow/clock_preroute.tcl``).
+     - ``scripts/check_rules.py`` on the routed and finished layouts
+       (runs/preroute_flow.rst, runs/release_1_4.rst)
+   * - SO-8
+     - serious
+     - A second ``detailed_route`` call in one session reuses the first
+       call's model: the main route after the pre-route stopped with
+       DRT-0218, and a later call cleared the wires of the nets that were
+       special at the first (runs/rule1_preroute.rst).
+     - Every session calls the router once. The pre-route rounds, the main
+       route and the antenna rounds after it are sessions of their own
+       (Makefile, ``route_prepare`` and ``route_main``).
+     - Route step logs of the release
+   * - SO-9
+     - serious
+     - Via stacks of pins under a met4 strap meet the grid's met3 via pads
+       (``clock_tree_1_1_1_2``, ``clock_tap_11``), and ``pclk_delay_2`` has a
+       spacing fault of its own net, so the pre-route leaves three nets.
+       A cell moved by one site was put back by the legalizer.
+     - The cell nearest the violation moves to the nearest free place in its
+       row, 1 um clear of the pad or four sites away, and every net above
+       the gates is routed again in the next round.
+     - Pre-route round logs (runs/preroute_flow.rst, runs/release_1_4.rst)
+   * - SO-10
+     - serious
+     - Pre-routed wires leave clock inputs over the antenna ratio
+       (``clock_tap_buffer_59/A`` at 1.55 of the limit), and nothing after
+       the pre-route may change a frozen net.
+     - A diode beside each input over 0.9 of its limit and another round.
+       Not sufficient in every case: a diode counts for the met3 ratio only
+       where the router joins it to the input on met3.
+     - Pre-route round logs; sign-off's antenna check
+   * - SO-11
+     - serious
+     - With the frozen nets in the design the antenna repair's diode
+       placement crashed (SIGSEGV in ``RepairAntennas::setDiodeLoc``), and
+       the timer, which does not see the frozen wires, read -3.36 ns of
+       setup on the global routes.
+     - The last pre-route round gives jumpers only and repairs no timing.
+       The diodes come in rounds after the main route, with the clock nets
+       frozen again (``flow/antenna_eco.tcl``).
+     - Sign-off's antenna, setup and hold checks
+   * - SO-12
+     - serious
+     - In a new session the detailed router stopped an antenna round with
+       DRT-1231 on a register pin (``RESET_B``) of a net that the round did
+       not touch, although pin access had found access points for every
+       pin.
+     - The round starts again with that net's wire removed, so that the
+       router routes it from scratch (up to eight nets a round).
+     - Antenna round logs (runs/preroute_flow.rst)
+

@@ -87,13 +87,22 @@ proc ::clock_wire_signatures {rules} {
 # gets the rules back, so the rewired clock nets keep their spacing.
 #
 # Note that the repair names its diodes ANTENNA_1 on from a count that the
-# session keeps. Run on a saved routed database in a new session, it meets
-# the names of the diodes placed before routing and crashes while placing
-# its first one, so the repair after routing belongs in this session.
+# session keeps. In a later session it meets the names of the diodes placed
+# in an earlier one and crashes while placing its first (SIGSEGV in
+# RepairAntennas::setDiodeLoc), so each call first renames the diodes of
+# that name after their database id.
 if {[info commands ::repair_antennas_stock] eq ""} {
   rename ::repair_antennas ::repair_antennas_stock
   proc ::repair_antennas {args} {
     set block [ord::get_db_block]
+    set renamed 0
+    foreach inst [$block getInsts] {
+      if {[string match ANTENNA_* [$inst getName]]} {
+        $inst rename antenna_diode_[$inst getId]
+        incr renamed
+      }
+    }
+    puts "Antenna repair: $renamed diodes of earlier calls renamed"
     set routed [grt::have_detailed_routes]
     set rules {}
     set old_diodes {}

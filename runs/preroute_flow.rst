@@ -131,3 +131,64 @@ after the main route::
    [INFO GRT-0012] Found 275 antenna violations.
 
 These counts are on the global routes with the repair's 30% margin.
+
+The main route
+--------------
+
+The main route read the pre-route's database in a session of its own, with
+the 219 nets as special wiring, and ended with no violation in its 17th
+iteration after 38 minutes at seven threads::
+
+   Number of snets:          221
+   Number of nets:           37103
+   #stdCellPinNoAp        = 0
+   [INFO DRT-0199]   Number of violations = 31922.
+   [INFO DRT-0199]   Number of violations = 14711.
+   [INFO DRT-0199]   Number of violations = 13304.
+   [INFO DRT-0199]   Number of violations = 0.
+   Clock pre-route: 219 frozen clock nets released
+
+``scripts/check_rules.py`` on that database, ``5_2_route_main.odb``::
+
+   1         0  PASS    clock trunks on met3 and met4 at double spacing, lower layers only in the cell of their pin
+   2         0  PASS    one site of padding beside every flip-flop and every cell with five or more signal pins
+   3         0  PASS    every fourth met4 track free outside the macros and their pin-access bands
+   4         0  PASS    no signal or clock net on met5
+   Rule 1 under the strict reading (via stacks on the pin shapes), for information: 0
+
+``check_antennas`` found 185 nets over the ratio, none of them a clock net
+above the gates. Release 1.2's main route without the repair after routing
+had 91, and release 1.2's trial with the pre-route 337.
+
+The level nets came out 2.1% longer than on release 1.3 and 4.8% longer
+than on release 1.2, and the tap nets 5.6% longer than on release 1.3
+(``scripts/clock_wire.py`` on the finished layouts of releases 1.2 and 1.3
+and on this main route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Release 1.2
+     - Release 1.3
+     - Trial
+   * - 41 level nets (port, feed, root and tree levels)
+     - 30,857.0 um
+     - 31,693.8 um
+     - 32,345.8 um
+   * - 169 tap nets
+     - 20,502.2 um
+     - 20,473.9 um
+     - 21,627.5 um
+   * - ``clock_tree_1_1`` (third level, on the latest sink's path)
+     - 1,001.4 um
+     - 1,148.2 um
+     - 1,170.0 um
+   * - ``clock_root``
+     - 1,725.3 um
+     - 1,739.7 um
+     - 1,749.5 um
+
+Every net is reached by a via stack at each pin instead of a met1 or met2
+run between neighbouring pins, and the nets with short runs gained most
+(``clock_tree_1_1_1_2`` from 3.3 to 13.8 um).
