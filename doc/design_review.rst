@@ -606,13 +606,16 @@ see the case covered.
      - Pre-route round logs; sign-off's antenna check
    * - SO-11
      - serious
-     - With the frozen nets in the design the antenna repair's diode
-       placement crashed (SIGSEGV in ``RepairAntennas::setDiodeLoc``), and
-       the timer, which does not see the frozen wires, read -3.36 ns of
-       setup on the global routes.
-     - The last pre-route round gives jumpers only and repairs no timing.
-       The diodes come in rounds after the main route, with the clock nets
-       frozen again (``flow/antenna_eco.tcl``).
+     - In the last pre-route round, and in an antenna round after the main
+       route, the antenna repair's diode placement crashed (SIGSEGV in
+       ``RepairAntennas::setDiodeLoc``): it names its diodes from a count
+       that starts again in each session and meets the earlier sessions'
+       names. In the last pre-route round the timer, which does not see the
+       frozen wires, also read -3.36 ns of setup on the global routes.
+     - The repair renames earlier diodes after their database id before
+       each call. The last pre-route round gives jumpers only and repairs no
+       timing, and the diodes come in rounds after the main route, with the
+       clock nets frozen again (``flow/antenna_eco.tcl``).
      - Sign-off's antenna, setup and hold checks
    * - SO-12
      - serious

@@ -796,7 +796,8 @@ where the violation is against one, and an input that its routed wire leaves
 over 0.9 of the antenna limit gets a diode beside it. The next round then
 routes every net above the gates again. The last round gives the other
 nets' antennas jumpers only, since the repair's diode placement crashed in
-that session, and it repairs no slews, loads or hold,
+that session before the repair renamed the diodes of earlier sessions, and
+it repairs no slews, loads or hold,
 because the timer does not see the frozen wires. The first round's diodes
 stay, and the antenna step after the main route adds the rest. The detailed router keeps its model
 of the design from one call to the next in a session, so a second call

@@ -219,10 +219,12 @@ if {[llength $moved]} {
 # jumpers on those guides. The repairs of slews, loads and hold stay with the
 # first round. With the frozen nets' wires out of the timer's view, it read
 # -3.36 ns of setup and -0.71 ns of hold here, against -0.28 ns and +0.05 ns
-# on the same cells before the pre-route. The antenna repair gives jumpers only,
-# because its diode placement crashed here (SIGSEGV in
-# RepairAntennas::setDiodeLoc), so the first round's diodes stay and
-# the antenna step after the main route adds the rest.
+# on the same cells before the pre-route. The antenna repair gives jumpers
+# only. Its diode placement crashed here (SIGSEGV in
+# RepairAntennas::setDiodeLoc) before the repair renamed the diodes of
+# earlier sessions, and this step has not run with diodes since, so the
+# first round's diodes stay and the antenna step after the main route adds
+# the rest.
 clock_preroute_global_route
 repair_antennas -iterations 5 -ratio_margin 30 -jumper_only
 check_placement -verbose

@@ -112,10 +112,13 @@ the repairs of round 1 again and stopped:
 
 - The antenna repair's diode placement crashed (SIGSEGV in
   ``grt::RepairAntennas::setDiodeLoc``, twice). A test on release 1.3's
-  global routes with 1,381 tree cells held in place, no frozen net and the
-  stored pin access kept repaired without a crash, so the held cells are not
-  the cause. Whether the frozen nets or the pin access that the step clears
-  before its global route cause it was not settled.
+  global routes with 1,381 tree cells held in place repaired without a
+  crash, so the held cells are not the cause. The same crash later stopped
+  an antenna round after the main route, where renaming the diodes of
+  earlier sessions cured it (below): the repair names its diodes from a
+  count that starts again in each session. Round 1's diodes were placed in
+  an earlier session too, so that is most likely the cause here, but the
+  last round has not been run with diodes since.
 - The timer read -3.361 ns of setup and -0.705 ns of hold on those guides,
   against -0.276 ns and +0.045 ns before the pre-route, because the frozen
   nets' wires are out of its view. The repairs of slews, loads and hold
