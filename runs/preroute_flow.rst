@@ -195,3 +195,100 @@ and on this main route):
 Every net is reached by a via stack at each pin instead of a met1 or met2
 run between neighbouring pins, and the nets with short runs gained most
 (``clock_tree_1_1_1_2`` from 3.3 to 13.8 um).
+
+Antenna rounds after the main route
+-----------------------------------
+
+Each antenna round is a session of its own (``flow/antenna_eco.tcl``): it
+holds the cells of the 219 nets in place, buffers the bank inputs or
+repairs the other nets, freezes the 219 nets by the round trip of their
+wires, routes in detail once, gives the wires back and compares each clock
+net's wire codes with those before the round. The trial showed three faults
+of the first draft, which the flow fixes:
+
+- The report of ``check_antennas`` names nets as the database does, with
+  escaped brackets, and the draft stripped the escapes before looking the
+  nets up (a Tcl error on ``NULL``).
+- The detailed router stopped the first round in its first iteration::
+
+     [ERROR DRT-1231] Pin g_lane\[1\].u_lane/match_write_q$_DFF_PN0_/RESET_B does not have access point
+
+  The pin's net (``net10832``, a reset net) was not touched by the round,
+  its guides were the same as before it, no new cell lay within 40 um, and
+  pin access had found a point for every pin (``#stdCellPinNoAp = 0``).
+  The stop came the same with the clock nets left unfrozen and with the
+  stored pin access kept or cleared. The round now starts again with such
+  a net's wire removed, so that the router routes it from scratch, and
+  that try passed.
+- The antenna repair crashed on the routed database in a new session
+  (SIGSEGV in ``RepairAntennas::setDiodeLoc``), with the cells held in
+  place or not. The repair names its diodes ``ANTENNA_1`` on from a count
+  that starts again in each session, so it met the names of the 3,319
+  diodes of the first pre-route round. Each call now renames them after
+  their database id first::
+
+     Antenna repair: 3319 diodes of earlier calls renamed
+     [INFO GRT-0012] Found 175 antenna violations.
+     [INFO GRT-0015] Inserted 393 diodes.
+     Antenna repair: 0 of 219 nets above the gates rewired
+
+.. list-table:: Antenna rounds of the trial
+   :header-rows: 1
+
+   * - Round
+     - Nets over the ratio before
+     - Work
+     - Nets over the ratio after
+     - Clock nets with the same wire
+   * - 1
+     - 185 (61 bank inputs)
+     - 61 ``buf_2`` at bank inputs; one try stopped by DRT-1231
+     - 157
+     - 219 of 219
+   * - 2
+     - 157
+     - one bank input buffered (the draft's rule, which the flow replaced)
+     - 156
+     - 219 of 219
+   * - 2, again
+     - 156
+     - 393 diodes from the repair
+     - 13
+     - 219 of 219
+
+The trial stopped after that round, to leave the cores to the release.
+The first run of round 2 wrote its database and then stopped on a Tcl
+error, because its script was edited while the session read it. The second
+run started from that database under the same round number.
+
+Insertion and skew
+------------------
+
+``scripts/check_clock.py`` extracted the trial's main route and release
+1.3's first detailed route (``5_2_route.odb``, before the repair after
+routing) the same way, with the platform's extraction rules and before
+fill, so the two compare with each other but not with the release figures,
+which come from the hand-off SPEF of the finished layout (3.649 ns on
+release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, both modes alike
+     - Release 1.3, first route
+     - Trial, main route
+   * - Insertion at ss, tt, ff (late derate)
+     - 3.445, 2.043, 1.441 ns
+     - 3.361, 1.985, 1.392 ns
+   * - Tree skew at ss, tt, ff
+     - 0.638, 0.384, 0.261 ns
+     - 0.576, 0.339, 0.221 ns
+   * - Latest sink at ss
+     - ``u_drain/issued_q[4]``
+     - ``g_lane[2].u_lane/u_bank/u_macro/clk0``
+
+With more wire on the level nets the insertion still fell by 0.084 ns at ss
+and the skew by 0.062 ns, most likely because the pre-routed nets run on
+met3 and met4 only, where release 1.3's nets joined pins on met1 and met2,
+whose resistance per square is more than twice that of met3. That was not
+checked net by net.
