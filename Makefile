@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.py flow/scan_replace.tcl flow/p
 PLACE_INPUTS = flow/padding.tcl flow/scan_plan.tcl flow/scan_stitch.tcl \
 	flow/place_report.tcl
 
-.PHONY: macros synth floorplan place check_floorplan cts route route_prepare route_main final handoff signoff \
+.PHONY: macros synth floorplan place check_floorplan cts route route_prepare route_main route_antennas final handoff signoff \
 	signoff_checks proof clean
 
 macros: $(MACROS)
@@ -75,8 +75,9 @@ cts:
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/shift_hold.tcl
 
 # The route step runs in sessions: the global route, the repairs and clock
-# pre-route in rounds (route_prepare), then the main detailed route and the
-# antenna repair after it in rounds (route_main). The detailed router runs
+# pre-route in rounds (route_prepare), then the main detailed route
+# (route_main) and the antenna repair after it in rounds (route_antennas,
+# which starts again from the saved main route). The detailed router runs
 # once a session. The rule check compares the main route with the repaired
 # one.
 route:
@@ -94,9 +95,13 @@ route_prepare:
 	done
 
 route_main:
-	rm -f $(RESULTS)/5_2_eco.next $(RESULTS)/5_2_eco_retry_*.txt
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_main.odb
+	$(MAKE) route_antennas
+
+route_antennas:
+	rm -f $(RESULTS)/5_2_eco.next $(RESULTS)/5_2_eco_retry_*.txt
+	cp $(RESULTS)/5_2_route_main.odb $(RESULTS)/5_2_route.odb
 	round=1; while [ -n "$$round" ]; do \
 		BGS_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/antenna_eco.tcl \
 			RUN_LOG_NAME_STEM=5_2_antenna_$$round || exit 1; \

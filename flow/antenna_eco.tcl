@@ -96,11 +96,13 @@ foreach inst $held {
 check_placement -verbose
 
 # Route the changed nets with the clock nets frozen, then give their wires
-# back
+# back. A frozen net keeps no guides, which the router would reject
+# (DRT-0218 on a net that the pre-route had left to the main route).
 set frozen 0
 foreach net $clock_nets {
   if {[$net getWire] ne "NULL"} {
     clock_preroute_freeze $net
+    $net clearGuides
     incr frozen
   }
 }
