@@ -46,6 +46,16 @@ foreach net [$block getNets] {
     lappend clock_nets $net
   }
 }
+# Clear the guides of the clock nets, which this step freezes and which
+# the router would otherwise reject (DRT-0218 on a net that the pre-route
+# had left to the main route). This comes before any global route of the
+# session: cleared after one, the session crashed at its exit.
+foreach net $clock_nets {
+  if {[llength [$net getGuides]]} {
+    $net clearGuides
+    puts "Antenna step round $round: guides of [$net getName] cleared"
+  }
+}
 set over [antenna_nets $reports/5_2_eco_antennas_before_$round.log]
 set clock_over [lmap name $over {expr {[[$block findNet $name] getNonDefaultRule] eq $clock_rule ? $name : [continue]}}]
 puts "Antenna step round $round: [llength $over] nets over the ratio, [llength $clock_over] of them clock nets\
@@ -96,13 +106,11 @@ foreach inst $held {
 check_placement -verbose
 
 # Route the changed nets with the clock nets frozen, then give their wires
-# back. A frozen net keeps no guides, which the router would reject
-# (DRT-0218 on a net that the pre-route had left to the main route).
+# back
 set frozen 0
 foreach net $clock_nets {
   if {[$net getWire] ne "NULL"} {
     clock_preroute_freeze $net
-    $net clearGuides
     incr frozen
   }
 }
