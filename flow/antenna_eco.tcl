@@ -49,7 +49,8 @@ foreach net [$block getNets] {
 # Clear the guides of the clock nets, which this step freezes and which
 # the router would otherwise reject (DRT-0218 on a net that the pre-route
 # had left to the main route). This comes before any global route of the
-# session: cleared after one, the session crashed at its exit.
+# session. Cleared after one, the session crashed at its exit
+# (munmap_chunk: invalid pointer), most likely for that reason.
 foreach net $clock_nets {
   if {[llength [$net getGuides]]} {
     $net clearGuides
