@@ -117,6 +117,11 @@ foreach net $clock_nets {
 }
 puts "Antenna step round $round: $frozen clock nets frozen"
 
+# Drop the stored pin access, so that the router works out its own. With
+# the main route's access in place it crashed writing its own back (SIGSEGV
+# in dbITerm::setAccessPoint), as the pre-route did.
+clock_preroute_clear_access
+
 # Route the nets that an earlier try of this round named in DRT-1231 from
 # scratch. The router stopped on a register pin that this round did not
 # touch, saying that it had no access point, which it then had in the pin

@@ -325,3 +325,14 @@ not yet committed.
      - 0
      - 328,137
      - release_1_3.rst
+   * - pre-route trial on release 1.3's global routes
+     - working tree, then 1352269 to 5e8a180
+     - detailed route and two antenna rounds (no fill, no timing)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (release 1.3's global route)
+     - 0
+     - n/a
+     - preroute_flow.rst
+
