@@ -21,8 +21,12 @@ clean checkout with an empty build folder and judged with the pending list
 of commit aea1b72, which changes no file that the build reads
 (runs/release_1_3.rst). The flow has changed since: the detailed route's
 thread count is fixed at eight, and the route step routes the clock nets
-above the gates first, in sessions of their own (doc/plan.rst, Clocking).
-No release has run that flow yet, so every figure below is release 1.3's.
+above the gates first, in sessions of their own, and repairs the antennas
+after the main route in rounds (doc/plan.rst, Clocking). A trial of that
+route step on release 1.3's global routes counted rule 1 at zero under both
+readings on its main route, with 0.084 ns less insertion delay than release
+1.3 under the same extraction (runs/preroute_flow.rst). No release has been
+recorded with that flow yet, so every figure below is release 1.3's.
 
 **The sign-off command's verdict is SIGNOFF PASS, and its release bars
 (`--release`) pass too, but the block does not meet its requirements.** The project's own checks, which cover the targets
