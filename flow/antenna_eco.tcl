@@ -1,9 +1,10 @@
 # Antenna repair after routing
 
 # The Makefile runs this step in rounds after the main route, each in a
-# session of its own, while nets are over the antenna ratio. Each round
-# repairs the signal nets on the routed database with the clock nets above
-# the gates in place, buffers the bank inputs that diodes cannot cover,
+# session of its own, while nets are over the antenna ratio or miss a slew
+# or load limit. Each round repairs the signal nets on the routed database
+# with the clock nets above the gates in place, buffers the bank inputs that
+# diodes cannot cover, or repairs slews and loads,
 # freezes the clock nets by the same round trip of their wires as the
 # pre-route, routes the changed nets and gives the clock wires back. The
 # detailed router runs once a session, since a second call would clear the
@@ -61,8 +62,50 @@ set over [antenna_nets $reports/5_2_eco_antennas_before_$round.log]
 set clock_over [lmap name $over {expr {[[$block findNet $name] getNonDefaultRule] eq $clock_rule ? $name : [continue]}}]
 puts "Antenna step round $round: [llength $over] nets over the ratio, [llength $clock_over] of them clock nets\
   above the gates[expr {[llength $clock_over] ? ": [join $clock_over {, }]" : ""}]"
+
+# With no net over the ratio, count the slew and load misses on the extracted
+# wires, which the repairs before the pre-route's second global route could
+# not see, and end the step when there are none
+set electrical 0
 if {[llength $over] == 0} {
-  exit
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "Antenna step round $round: $slews slew and $loads capacitance misses on the extracted wires"
+  if {$slews + $loads == 0} {
+    exit
+  }
+  set electrical 1
+}
+
+# Repair slews and loads on the extracted wires with the margins of the
+# repairs before routing, and route the nets whose pins changed again
+proc electrical_repair {} {
+  set block [ord::get_db_block]
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {[$iterm getId]}]]
+  }
+  set rules [rules_off]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(BGS_ROUTED_SLEW_MARGIN) -cap_margin $::env(BGS_ROUTED_CAP_MARGIN) -verbose
+  detailed_placement
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name]
+        && [dict get $pins_before $name] eq [lsort [lmap iterm [$net getITerms] {[$iterm getId]}]]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  global_route -end_incremental
+  rules_on $rules
+  puts "Electrical repair: $changed nets changed, congestion mark cleared on the guides of\
+    [clear_congested_guides] nets"
 }
 
 # Keep the clock nets' cells in place and note their wires
@@ -96,7 +139,9 @@ foreach pin [bank_inputs_over $reports/5_2_eco_bank_inputs_$round.log] {
 }
 set other_nets [lmap name $over {expr {[dict exists $bank_nets $name] ? [continue] : $name}}]
 puts "Antenna step round $round: [dict size $bank_nets] bank input nets and [llength $other_nets] other nets over the ratio"
-if {[dict size $bank_nets] && ($round == 1 || [llength $other_nets] == 0)} {
+if {$electrical} {
+  electrical_repair
+} elseif {[dict size $bank_nets] && ($round == 1 || [llength $other_nets] == 0)} {
   bank_input_buffers $reports/5_2_eco_bank_inputs_$round.log
 } else {
   repair_antennas -ratio_margin 10
@@ -178,7 +223,7 @@ puts "Antenna step round $round: [expr {[llength $clock_nets] - [llength $change
 # Count what is left and run another round while rounds remain
 set left [antenna_nets $reports/5_2_eco_antennas_after_$round.log]
 puts "Antenna step round $round: [llength $left] nets over the ratio after the round"
-if {[llength $left] && $round < $last_round} {
+if {([llength $left] || $electrical) && $round < $last_round} {
   set handle [open $results/5_2_eco.next w]
   puts $handle [expr {$round + 1}]
   close $handle
