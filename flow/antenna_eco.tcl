@@ -67,16 +67,26 @@ puts "Antenna step round $round: [llength $over] nets over the ratio, [llength $
 # wires, which the repairs before the pre-route's second global route could
 # not see, and end the step when there are none
 set electrical 0
+set cleanup 0
 if {[llength $over] == 0} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/5_2_eco_$round.spef
+  read_spef $results/5_2_eco_$round.spef
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
   puts "Antenna step round $round: $slews slew and $loads capacitance misses on the extracted wires"
   if {$slews + $loads == 0} {
-    exit
+    set cleanup 1
+  } else {
+    set electrical 1
   }
-  set electrical 1
 }
+
+# With nothing left to repair, route once more with every net free, so that
+# the router mends what it finds on the clock nets' rebuilt wires: the
+# sign-off's router check counted 22 met3 shapes below the minimum area on
+# them after release 1.4's antenna rounds, where a short met3 jog joins a
+# pin's via stack to met4
 
 # Repair slews and loads on the extracted wires with the margins of the
 # repairs before routing, and route the nets whose pins changed again
@@ -139,7 +149,9 @@ foreach pin [bank_inputs_over $reports/5_2_eco_bank_inputs_$round.log] {
 }
 set other_nets [lmap name $over {expr {[dict exists $bank_nets $name] ? [continue] : $name}}]
 puts "Antenna step round $round: [dict size $bank_nets] bank input nets and [llength $other_nets] other nets over the ratio"
-if {$electrical} {
+if {$cleanup} {
+  puts "Antenna step round $round: nothing to repair, routing once more with the clock nets free"
+} elseif {$electrical} {
   electrical_repair
 } elseif {[dict size $bank_nets] && ($round == 1 || [llength $other_nets] == 0)} {
   bank_input_buffers $reports/5_2_eco_bank_inputs_$round.log
@@ -155,6 +167,9 @@ check_placement -verbose
 # back
 set frozen 0
 foreach net $clock_nets {
+  if {$cleanup} {
+    break
+  }
   if {[$net getWire] ne "NULL"} {
     clock_preroute_freeze $net
     incr frozen
@@ -207,7 +222,9 @@ if {$status} {
   }
   error $message
 }
-clock_preroute_release
+if {$frozen} {
+  clock_preroute_release
+}
 
 # Compare the clock nets' wires with those before the round
 set codes_after [wire_codes $clock_nets]
@@ -223,7 +240,7 @@ puts "Antenna step round $round: [expr {[llength $clock_nets] - [llength $change
 # Count what is left and run another round while rounds remain
 set left [antenna_nets $reports/5_2_eco_antennas_after_$round.log]
 puts "Antenna step round $round: [llength $left] nets over the ratio after the round"
-if {([llength $left] || $electrical) && $round < $last_round} {
+if {([llength $left] || $electrical) && !$cleanup && $round < $last_round} {
   set handle [open $results/5_2_eco.next w]
   puts $handle [expr {$round + 1}]
   close $handle
