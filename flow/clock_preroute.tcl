@@ -252,7 +252,8 @@ proc clock_preroute_clear_access {} {
 }
 
 # Write a wire as a list of its codes, which clock_preroute_load replays in
-# the same order, so that the junction numbers stay valid
+# the same order, so that the junction numbers stay valid. The pin codes
+# come from the parasitics extraction, which orders the wires.
 proc clock_preroute_save {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -286,6 +287,12 @@ proc clock_preroute_save {wire} {
         set shape [$wire getShape [$decoder getJunctionId]]
         lappend codes [list rect [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
           [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]]
+      }
+      9 {
+        lappend codes [list iterm [[$decoder getITerm] getId]]
+      }
+      10 {
+        lappend codes [list bterm [[$decoder getBTerm] getName]]
       }
       11 {
       }
@@ -343,6 +350,12 @@ proc clock_preroute_load {net codes} {
       }
       rect {
         $encoder addRect {*}$values
+      }
+      iterm {
+        $encoder addITerm [odb::dbITerm_getITerm $block [lindex $values 0]]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $values 0]]
       }
     }
   }
