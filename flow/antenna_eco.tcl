@@ -69,9 +69,18 @@ puts "Antenna step round $round: [llength $over] nets over the ratio, [llength $
 set electrical 0
 set cleanup 0
 if {[llength $over] == 0} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $results/5_2_eco_$round.spef
-  read_spef $results/5_2_eco_$round.spef
+  # Extract in a session of its own, since the extraction rewrites the
+  # wires it reads (SHORT and pin codes), and read its SPEF here
+  set spef $results/5_2_eco_$round.spef
+  set extract_script $results/5_2_eco_extract.tcl
+  set handle [open $extract_script w]
+  puts $handle "source \$::env(SCRIPTS_DIR)/load.tcl"
+  puts $handle "load_design 5_2_route.odb 5_1_grt.sdc"
+  puts $handle "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(BGS_ROUTE_THREADS) $extract_script >@ stdout 2>@ stderr
+  read_spef $spef
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
   puts "Antenna step round $round: $slews slew and $loads capacitance misses on the extracted wires"
