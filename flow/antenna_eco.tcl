@@ -97,34 +97,54 @@ if {[llength $over] == 0} {
 # them after release 1.4's antenna rounds, where a short met3 jog joins a
 # pin's via stack to met4
 
-# Repair slews and loads on the extracted wires with the margins of the
-# repairs before routing, and route the nets whose pins changed again
+# Repair slews and loads on the extracted wires, and route again every net
+# whose pins changed or whose cells were resized or moved
 proc electrical_repair {} {
   set block [ord::get_db_block]
   set pins_before {}
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {[$iterm getId]}]]
   }
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
   set rules [rules_off]
   global_route -start_incremental
-  repair_design -slew_margin $::env(BGS_ROUTED_SLEW_MARGIN) -cap_margin $::env(BGS_ROUTED_CAP_MARGIN) -verbose
+  repair_design -slew_margin $::env(BGS_ECO_SLEW_MARGIN) -cap_margin $::env(BGS_ECO_CAP_MARGIN) -verbose
   detailed_placement
-  set changed 0
+  set reroute {}
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $pins_before $name]
-        && [dict get $pins_before $name] eq [lsort [lmap iterm [$net getITerms] {[$iterm getId]}]]} {
+    if {![dict exists $pins_before $name]
+        || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {[$iterm getId]}]]} {
+      dict set reroute $name $net
+    }
+  }
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
       continue
     }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $reroute] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr changed
   }
   global_route -end_incremental
   rules_on $rules
-  puts "Electrical repair: $changed nets changed, congestion mark cleared on the guides of\
-    [clear_congested_guides] nets"
+  puts "Electrical repair: $cells cells new, resized or moved, [dict size $reroute] nets routed again,\
+    congestion mark cleared on the guides of [clear_congested_guides] nets"
 }
 
 # Keep the clock nets' cells in place and note their wires

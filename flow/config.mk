@@ -141,6 +141,11 @@ export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export BGS_ECO_ROUNDS = 8
 export BGS_ECO_RETRIES = 8
+# Margins (%) of the slew and load repair on the antenna step's extraction,
+# for the step to the sign-off's extraction (1.627 against 1.522 ns at the
+# worst pin of release 1.4's first sign-off)
+export BGS_ECO_SLEW_MARGIN = 15
+export BGS_ECO_CAP_MARGIN = 15
 
 # Finishing
 # The fill rules and the stream setup are run-time copies made by the
