@@ -783,7 +783,8 @@ detail before all others, and ``make route`` runs in sessions:
    * - Antenna repair, in rounds
      - ``flow/antenna_eco.tcl``
      - diodes and jumpers on the signal nets over the ratio, buffers at bank
-       inputs, with the clock nets frozen again
+       inputs, then slews and loads on the extracted wires, with the clock
+       nets frozen again; last, one detailed route with every net free
 
 The pre-route runs with met3 as the lowest routing layer and via access up
 to met3, so each pin is reached by a via stack inside its cell. A net that
@@ -833,7 +834,15 @@ ratio gets a ``buf_2`` beside its pin (``flow/bank_input_eco.tcl``), because
 the bank's view gives the input 0.06 um2 of gate area and no number of
 diodes covers its run. The clock nets' cells are held in place, and their
 wires are frozen for the detailed route by the same round trip as in the
-pre-route, so the repair leaves their wires as they were.
+pre-route, so the repair leaves their wires as they were. Once no net is
+over the ratio, a round extracts the wires and repairs slews and loads with
+a margin of 15% for the step to the sign-off's extraction, because the
+pre-route's second global route and the antenna step change wires that the
+repairs before the pre-route saw. The last round routes once with every net
+free, which mends met3 shapes under the minimum area on the clock nets'
+rebuilt wires. Each round is a session with one detailed route, and a round
+that the router stops with DRT-1231 on a pin starts again with that pin's
+net routed from scratch.
 
 Power grid
 ----------

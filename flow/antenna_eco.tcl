@@ -269,7 +269,7 @@ puts "Antenna step round $round: [expr {[llength $clock_nets] - [llength $change
 # Count what is left and run another round while rounds remain
 set left [antenna_nets $reports/5_2_eco_antennas_after_$round.log]
 puts "Antenna step round $round: [llength $left] nets over the ratio after the round"
-if {([llength $left] || $electrical) && !$cleanup && $round < $last_round} {
+if {!$cleanup && $round < $last_round} {
   set handle [open $results/5_2_eco.next w]
   puts $handle [expr {$round + 1}]
   close $handle
