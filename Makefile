@@ -100,7 +100,7 @@ route_main:
 	$(MAKE) route_antennas
 
 route_antennas:
-	rm -f $(RESULTS)/5_2_eco.next $(RESULTS)/5_2_eco_retry_*.txt
+	rm -f $(RESULTS)/5_2_eco.next $(RESULTS)/5_2_eco_retry_*.txt $(RESULTS)/5_2_eco_electrical.done
 	cp $(RESULTS)/5_2_route_main.odb $(RESULTS)/5_2_route.odb
 	round=1; while [ -n "$$round" ]; do \
 		BGS_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/antenna_eco.tcl \

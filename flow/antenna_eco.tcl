@@ -84,7 +84,7 @@ if {[llength $over] == 0} {
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
   puts "Antenna step round $round: $slews slew and $loads capacitance misses on the extracted wires"
-  if {$slews + $loads == 0} {
+  if {$slews + $loads == 0 || [file exists $results/5_2_eco_electrical.done]} {
     set cleanup 1
   } else {
     set electrical 1
@@ -112,6 +112,40 @@ proc electrical_repair {} {
   set rules [rules_off]
   global_route -start_incremental
   repair_design -slew_margin $::env(BGS_ECO_SLEW_MARGIN) -cap_margin $::env(BGS_ECO_CAP_MARGIN) -verbose
+
+  # Buffer each bank output that is still over its load limit just outside
+  # the bank, since the repair leaves nets that a macro drives alone
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  set buffers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set bank [[$iterm getInst] getBBox]
+    set y [expr {$y - [$bank yMin] < [$bank yMax] - $y ? [$bank yMin] - 3000 : [$bank yMax] + 3000}]
+    set index 0
+    while {[$block findInst bank_output_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set net [$iterm getNet]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [string map {\\ {}} [$net getName]]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name bank_output_buffer_$index -net_name bank_output_$index
+    lappend buffers $pin
+  }
+  puts "Electrical repair: [llength $buffers] bank outputs buffered[expr {[llength $buffers] ? ": [join $buffers {, }]" : ""}]"
   detailed_placement
   set reroute {}
   foreach net [$block getNets] {
@@ -145,6 +179,7 @@ proc electrical_repair {} {
   rules_on $rules
   puts "Electrical repair: $cells cells new, resized or moved, [dict size $reroute] nets routed again,\
     congestion mark cleared on the guides of [clear_congested_guides] nets"
+  return [dict size $reroute]
 }
 
 # Keep the clock nets' cells in place and note their wires
@@ -181,7 +216,11 @@ puts "Antenna step round $round: [dict size $bank_nets] bank input nets and [lle
 if {$cleanup} {
   puts "Antenna step round $round: nothing to repair, routing once more with the clock nets free"
 } elseif {$electrical} {
-  electrical_repair
+  # A repair that changes nothing is not tried again: the next round goes on
+  # to the free route with the misses left
+  if {[electrical_repair] == 0} {
+    close [open $results/5_2_eco_electrical.done w]
+  }
 } elseif {[dict size $bank_nets] && ($round == 1 || [llength $other_nets] == 0)} {
   bank_input_buffers $reports/5_2_eco_bank_inputs_$round.log
 } else {

@@ -139,7 +139,7 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # signal nets after the main route instead, in rounds of one session each,
 # and buffers the bank inputs that diodes cannot cover.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export BGS_ECO_ROUNDS = 10
+export BGS_ECO_ROUNDS = 14
 export BGS_ECO_RETRIES = 8
 # Margins (%) of the slew and load repair on the antenna step's extraction,
 # for the step to the sign-off's extraction (1.627 against 1.522 ns at the
