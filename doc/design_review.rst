@@ -19,9 +19,10 @@ review of its third design (root at the west end of the band, gates kept at
 the size that holds the leaf slew at tt) and of the routing changes of
 release 1.2. In both, the reviewer had the requirements and the changed plan
 only. SO-1 to SO-6 are the faults that release 1.2's sign-off run and the
-trials after it showed, with the fixes of release 1.3, and SO-7 to SO-12
-those of the clock pre-route that release 1.4 puts into the flow. They come
-from those runs and trials, not from a separate review.
+trials after it showed, with the fixes of release 1.3. SO-7 to SO-14 are
+those of the clock pre-route that release 1.4 puts into the flow, from its
+trial and from release 1.4's own build. They come from those runs and
+trials, not from a separate review.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -626,4 +627,24 @@ see the case covered.
      - The round starts again with that net's wire removed, so that the
        router routes it from scratch (up to eight nets a round).
      - Antenna round logs (runs/preroute_flow.rst)
+   * - SO-13
+     - serious
+     - After the pre-route's second global route and the antenna step, 8
+       pins missed the slew limit at ss (``u_prob/_1699_/A`` at 1.627 ns
+       against 1 ns) and 2 bank outputs their load limit
+       (``u_map/g_bank[3]`` ``dout1[15]`` at 58.3 fF against 27.6 fF), which
+       the repairs before the pre-route could not see.
+     - The antenna step repairs slews and loads on an extraction read as
+       SPEF, with 15% margins, routes every net of a changed cell again,
+       and buffers bank outputs outside the bank.
+     - Sign-off's electrical check (runs/release_1_4.rst)
+   * - SO-14
+     - serious
+     - 22 met3 shapes under the minimum area (m3.6, 0.24 um2) on the clock
+       nets' rebuilt wires, where a short met3 jog joins a pin's via stack to
+       met4, failed the sign-off's router and DRC checks.
+     - The antenna step ends with one detailed route with every net free.
+       Why the rebuilt wires miss the area was not found; the save of the
+       router's patches is the suspect.
+     - Sign-off's routing and drc checks (runs/release_1_4.rst)
 
