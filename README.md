@@ -25,8 +25,11 @@ above the gates first, in sessions of their own, and repairs the antennas
 after the main route in rounds (doc/plan.rst, Clocking). A trial of that
 route step on release 1.3's global routes counted rule 1 at zero under both
 readings on its main route, with 0.084 ns less insertion delay than release
-1.3 under the same extraction (runs/preroute_flow.rst). No release has been
-recorded with that flow yet, so every figure below is release 1.3's.
+1.3 under the same extraction (runs/preroute_flow.rst). Release 1.4, built
+with that flow, is recorded as far as it has run in runs/release_1_4.rst
+(rule 1 at 37 counts on the one clock net that its pre-route left to the
+main route). Until that record is complete, every figure below is release
+1.3's.
 
 **The sign-off command's verdict is SIGNOFF PASS, and its release bars
 (`--release`) pass too, but the block does not meet its requirements.** The project's own checks, which cover the targets
