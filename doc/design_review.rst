@@ -643,8 +643,9 @@ see the case covered.
      - 22 met3 shapes under the minimum area (m3.6, 0.24 um2) on the clock
        nets' rebuilt wires, where a short met3 jog joins a pin's via stack to
        met4, failed the sign-off's router and DRC checks.
-     - The antenna step ends with one detailed route with every net free.
-       Why the rebuilt wires miss the area was not found; the save of the
-       router's patches is the suspect.
+     - None yet. A last detailed route with every net free, tried on
+       release 1.4, rerouted all 219 nets and raised rule 1 from 37 to 648,
+       so it is not in the flow. Why the rebuilt wires miss the area was
+       not found; the save of the router's patches is the suspect.
      - Sign-off's routing and drc checks (runs/release_1_4.rst)
 

@@ -784,7 +784,7 @@ detail before all others, and ``make route`` runs in sessions:
      - ``flow/antenna_eco.tcl``
      - diodes and jumpers on the signal nets over the ratio, buffers at bank
        inputs, then slews and loads on the extracted wires, with the clock
-       nets frozen again; last, one detailed route with every net free
+       nets frozen again
 
 The pre-route runs with met3 as the lowest routing layer and via access up
 to met3, so each pin is reached by a via stack inside its cell. A net that
@@ -838,9 +838,8 @@ pre-route, so the repair leaves their wires as they were. Once no net is
 over the ratio, a round extracts the wires and repairs slews and loads with
 a margin of 15% for the step to the sign-off's extraction, because the
 pre-route's second global route and the antenna step change wires that the
-repairs before the pre-route saw. The last round routes once with every net
-free, which mends met3 shapes under the minimum area on the clock nets'
-rebuilt wires. Each round is a session with one detailed route, and a round
+repairs before the pre-route saw. Each round is a session with one detailed
+route, and a round
 that the router stops with DRT-1231 on a pin starts again with that pin's
 net routed from scratch.
 

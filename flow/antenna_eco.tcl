@@ -67,7 +67,6 @@ puts "Antenna step round $round: [llength $over] nets over the ratio, [llength $
 # wires, which the repairs before the pre-route's second global route could
 # not see, and end the step when there are none
 set electrical 0
-set cleanup 0
 if {[llength $over] == 0} {
   # Extract in a session of its own, since the extraction rewrites the
   # wires it reads (SHORT and pin codes), and read its SPEF here
@@ -84,18 +83,16 @@ if {[llength $over] == 0} {
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
   puts "Antenna step round $round: $slews slew and $loads capacitance misses on the extracted wires"
+  # End the step when nothing is left, or when the repair changed nothing in
+  # an earlier round. A last detailed route with the clock nets free, tried
+  # on release 1.4 to mend met3 shapes under the minimum area on their
+  # rebuilt wires, rerouted all 219 of them and raised rule 1 from 37 to 648
+  # counts (runs/release_1_4.rst).
   if {$slews + $loads == 0 || [file exists $results/5_2_eco_electrical.done]} {
-    set cleanup 1
-  } else {
-    set electrical 1
+    exit
   }
+  set electrical 1
 }
-
-# With nothing left to repair, route once more with every net free, so that
-# the router mends what it finds on the clock nets' rebuilt wires: the
-# sign-off's router check counted 22 met3 shapes below the minimum area on
-# them after release 1.4's antenna rounds, where a short met3 jog joins a
-# pin's via stack to met4
 
 # Repair slews and loads on the extracted wires, and route again every net
 # whose pins changed or whose cells were resized or moved
@@ -213,9 +210,7 @@ foreach pin [bank_inputs_over $reports/5_2_eco_bank_inputs_$round.log] {
 }
 set other_nets [lmap name $over {expr {[dict exists $bank_nets $name] ? [continue] : $name}}]
 puts "Antenna step round $round: [dict size $bank_nets] bank input nets and [llength $other_nets] other nets over the ratio"
-if {$cleanup} {
-  puts "Antenna step round $round: nothing to repair, routing once more with the clock nets free"
-} elseif {$electrical} {
+if {$electrical} {
   # A repair that changes nothing is not tried again: the next round goes on
   # to the free route with the misses left
   if {[electrical_repair] == 0} {
@@ -235,9 +230,6 @@ check_placement -verbose
 # back
 set frozen 0
 foreach net $clock_nets {
-  if {$cleanup} {
-    break
-  }
   if {[$net getWire] ne "NULL"} {
     clock_preroute_freeze $net
     incr frozen
@@ -308,7 +300,7 @@ puts "Antenna step round $round: [expr {[llength $clock_nets] - [llength $change
 # Count what is left and run another round while rounds remain
 set left [antenna_nets $reports/5_2_eco_antennas_after_$round.log]
 puts "Antenna step round $round: [llength $left] nets over the ratio after the round"
-if {!$cleanup && $round < $last_round} {
+if {$round < $last_round} {
   set handle [open $results/5_2_eco.next w]
   puts $handle [expr {$round + 1}]
   close $handle
