@@ -86,37 +86,119 @@ pre-route's last round, where it would rename the first round's diodes).
 The main route ran once, at af0f8dd, whose ``flow/clock_release.tcl`` did not
 yet clear the clock nets' guides. The antenna step clears them instead.
 
-Status
-------
+Start 7 ran the antenna rounds 5 to 11. Round 5 found 6 slew and 2 load
+misses on the extraction, resized 8 cells and added 1 buffer, round 6
+repaired the one net that round 5 left over the antenna ratio, round 7
+resized one more cell, rounds 8 and 10 changed nothing, round 9 buffered
+the two bank outputs, and round 11, with nothing left to repair, routed
+once with every net free::
 
-The seventh start was still running when this part of the record was
-written: the antenna step's last round, the free detailed route, had begun,
-and fill, the finished layout, the hand-off and the sign-off command were
-still to come. Until its results are recorded here, release 1.3 is the last
-recorded release, and the README's figures are release 1.3's.
+   Antenna step round 11: 3 slew and 0 capacitance misses on the extracted wires
+   Antenna step round 11: nothing to repair, routing once more with the clock nets free
+   Antenna step round 11: 0 of 219 clock nets above the gates have the same wire, changed: clk, pclk, clock_tap_27, ...
+   Antenna step round 11: 3 nets over the ratio after the round
 
-Figures so far
---------------
+That last route took 25 minutes, rerouted every clock net above the gates
+and left three nets over the antenna ratio. It is not in the flow any more
+(20eaa46).
 
-Measured on this build before start 7:
+Sign-off of start 7
+-------------------
 
-- Pre-route: all rounds as on the trial, except that
-  ``clock_tap_buffer_59/A`` stayed over 0.9 of its antenna limit through
-  six rounds (1.55, 1.50, 1.43, 1.37 and 1.31 of the limit with one to five
-  added diodes; round 4 moved a diode out of a spacing fault), so
-  ``clock_tree_0_1_0_0`` was left to the main route (FLW-0033). The other
-  218 nets were frozen.
-- Main route: no violation after its 16th iteration, 34 minutes at eight
-  threads.
-- Rule 1 on the main route and after the first four antenna rounds: 37
-  counts under the pin-access reading, 20 under the strict one, all on
-  ``clock_tree_0_1_0_0``; rules 2, 3 and 4 at zero. The 218 frozen nets
-  carry none.
-- Antenna rounds 1 to 4: 197 nets over the ratio after the main route (59 of
-  them at bank inputs, none a clock net above the gates), then 169, 15, 1
-  and 0, with all 219 clock nets keeping their wires in every round.
-- Start 6's finished layout: insertion 3.608 ns at ss, 2.058 at tt, 1.389 at
-  ff, tree skew 0.635, 0.359 and 0.231 ns, both modes alike
-  (``scripts/check_clock.py`` on the hand-off SPEF); sign-off FAIL on
-  electrical, routing and drc only, antenna, slack, clocks, LVS and the
-  rest passing.
+``signoff run signoff/bgs.toml --record`` on start 7's finished layout::
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 3 nets break an antenna rule: drain_row[2] on met3 at u_drain/place11335/A (ratio 2057.26, at most 400.00), u_filter/_0016_ on met2 at u_filter/place9135/A (ratio 441.11, at most 400.00), net12800 on met3 at ...
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 5 pins over; worst u_prob/_1699_/A 1.212 ns (at most 1), u_prob/_1703_/A 1.212 ns (at most 1)
+   FAIL  routing      5 of 6 items passed
+         fail rules/Min_Area/met3: 5 in .../violations.txt: clock_tap_136 at 1492.598 1366.507 um, clock_tap_137 at 1522.037 1386.132 um, clock_tap_69 at 1249.923 1312.108 um and 2 more
+
+Every other check that had finished when this was written passed: lock,
+design, size, structure, equiv, bench, crossings, coverage, placement,
+grid, parasitics, corners, slack (45 of 45, setup and hold in both modes at
+ss, tt and ff), macros, constrained, clocks (the clock pin slew at tt
+among them), exceptions, sdc, power, rtl, gatesim, mutants and ir.
+
+The project's checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_rules.py``
+     - fail: 648 / 0 / 0 / 0 (strict reading 479) on 49 nets, after the
+       free route; 37 / 0 / 0 / 0 (strict 20), all on
+       ``clock_tree_0_1_0_0``, on the main route and after antenna round 4
+   * - ``scripts/check_clock.py``
+     - fail: insertion 3.594 ns at ss (2.052 at tt, 1.385 at ff); tree
+       skew 0.631, 0.358 and 0.230 ns; both modes alike
+   * - ``scripts/check_views.py``
+     - pass, 36 of 36
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4, start 7
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - FAIL (antenna, electrical, routing)
+   * - Rule 1, pin-access and strict readings
+     - 6,626 and 5,790
+     - 37 and 20 before the free route, 648 and 479 after it
+   * - Nets over the antenna ratio
+     - 0
+     - 0 before the free route, 3 after it
+   * - Clock insertion at ss, tt, ff (late derate)
+     - 3.649, 2.077, 1.399 ns
+     - 3.594, 2.052, 1.385 ns
+   * - Tree skew at ss, tt, ff
+     - 0.671, 0.384, 0.253 ns
+     - 0.631, 0.358, 0.230 ns
+   * - Slew misses at ss
+     - 0
+     - 5 pins (``u_prob/_1699_/A`` 1.212 ns)
+   * - met3 shapes under the minimum area (router check)
+     - 0
+     - 22 on start 6, 5 after the free route
+
+The pre-route did what it was put in for. The 218 nets that it froze carry
+no rule 1 count on the main route, and the insertion delay and the skew
+fell although the level nets have more wire, as on the trial. Release 1.2's
+3.545 ns stays the best insertion figure. What stops the release are the
+steps after the main route: one net over its antenna limit in the pre-route
+went to the main route, the antenna step's slew repair did not reach the
+last pins, and the rebuilt clock wires lack met3 area at 22 via jogs.
+
+Start 8
+-------
+
+Start 8 runs ``make route_antennas``, ``final``, ``handoff`` and
+``signoff_checks SIGNOFF_ARGS=--record`` at commit 20eaa46 on a copy of
+this build, from the same main route, so that the antenna step ends without
+the free route. It had not finished when this record was written.
+
+Pictures
+--------
+
+``runs/route_release_1_4.png`` is written by ``scripts/layout_picture.py``
+from start 7's ``6_final.odb``, and ``runs/congestion_release_1_4.png`` by
+the same script with ``--guides`` from its ``5_1_grt.odb``, which holds the
+guides of the main route: those of the other nets around the frozen clock
+wiring.
+
+What was not run
+----------------
+
+- ``signoff run --release``, since the command did not pass.
+- One ``make signoff`` from a clean checkout of the final flow. The build
+  came from seven starts at eight commits, as the table at the top says.
+- ``scripts/power_workload.sh`` on start 7 is not recorded here. Its scan
+  shift (8 chains, 3,697 flip-flops, one lockup latch), four-state and
+  four-generator bench runs passed.

@@ -14,22 +14,40 @@ eight 512x32 SRAM macros and is configured over APB3 on its own clock.
 The picture is the routed database of release 1.3 (macros blue, cell density
 grey, clock cells orange, pins red); runs/release_1_3.rst records that run.
 
+## Release 1.4
+
+Release 1.4 builds the flow that routes the clock nets above the gates
+before all others (doc/plan.rst, Clocking). It came from seven starts at
+commits 1352269 to 2a3fb8d, not from one `make signoff`, because the route
+step's new sessions failed in ways that only the full design showed, each
+fixed before the next start (runs/release_1_4.rst). **Its sign-off verdict
+is SIGNOFF FAIL** (antenna: 3 nets, electrical: 5 slew pins at ss, routing:
+5 met3 shapes under the minimum area). Release 1.3 stays the last release
+that signs off, and the table below keeps its figures.
+
+What release 1.4 showed:
+
+- Rule 1 fell from 6,626 to 37 counts (20 under the strict reading) on the
+  main route, all on `clock_tree_0_1_0_0`, the one net that the pre-route
+  left to the main route because an input stayed over its antenna limit
+  through six rounds. A last detailed route with every net free, meant to
+  mend 22 met3 shapes under the minimum area on the rebuilt clock wires,
+  raised it to 648 and left three nets over the antenna ratio. The flow no
+  longer has that route (commit 20eaa46).
+- Clock insertion 3.594 ns at ss and tree skew 0.631 ns, against 3.649 and
+  0.671 ns on release 1.3. Release 1.2's 3.545 ns stays the best insertion.
+- Setup, hold, clock pin slew, LVS, IR drop and the equivalence and bench
+  checks passed.
+
+A run of the antenna step at commit 20eaa46 on a copy of the same build
+(start 8) had not finished when this was written.
+
 ## Release 1.3
 
 Release 1.3 is the flow of commit 274263c, built by `make signoff` from a
 clean checkout with an empty build folder and judged with the pending list
 of commit aea1b72, which changes no file that the build reads
-(runs/release_1_3.rst). The flow has changed since: the detailed route's
-thread count is fixed at eight, and the route step routes the clock nets
-above the gates first, in sessions of their own, and repairs the antennas
-after the main route in rounds (doc/plan.rst, Clocking). A trial of that
-route step on release 1.3's global routes counted rule 1 at zero under both
-readings on its main route, with 0.084 ns less insertion delay than release
-1.3 under the same extraction (runs/preroute_flow.rst). Release 1.4, built
-with that flow, is recorded as far as it has run in runs/release_1_4.rst
-(rule 1 at 37 counts on the one clock net that its pre-route left to the
-main route). Until that record is complete, every figure below is release
-1.3's.
+(runs/release_1_3.rst). The flow has changed since (release 1.4 above).
 
 **The sign-off command's verdict is SIGNOFF PASS, and its release bars
 (`--release`) pass too, but the block does not meet its requirements.** The project's own checks, which cover the targets
@@ -39,10 +57,8 @@ that the command does not measure, fail on two of them:
   (5,790 under the strict one) against zero. The detailed router joins
   neighbouring pins of a clock net above the gates on met1 and met2, the
   antenna diodes beside the clock inputs among them. Routing those nets
-  first, with the main route in a session of its own, gave 19 counts on a
-  full route (runs/rule1_preroute.rst), but is not in the flow, because
-  the antenna repair after routing cannot run on it and 337 nets were left
-  over the antenna ratio.
+  first, which the flow now does, gave 37 counts on release 1.4's main
+  route (above).
 - Clock insertion: 3.649 ns at ss against 3.5 ns. The best figure is
   release 1.2's 3.545 ns, from the third of three tree designs, with a lower
   bound of about 2.1 ns (runs/clock_tree.rst). Release 1.3 lost 0.1 ns of
@@ -63,7 +79,10 @@ clock pin slew at tt, scan shift through all eight chains, the four-state
 reset, the hand-off views and their own check, the router's checks, clock
 tree skew, and manufacturability rules 2, 3 and 4.
 
-Open: rule 1 and the clock insertion delay (above).
+Open: rule 1 and the clock insertion delay (above), and release 1.4's
+sign-off faults: the antenna limit of `clock_tap_buffer_59/A` in the
+pre-route, the slew of `u_prob/_1699_/A` and four more pins at ss after
+the antenna step, and met3 area on the rebuilt clock wires.
 
 ## Targets and results
 
