@@ -271,8 +271,9 @@ gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
 Open items at release 1.3
 -------------------------
 
-The sign-off command passes release 1.3, but the block does not meet two of
-its targets, each with its figure and cause in the repository's pending
+Release 1.3 is the last release that the sign-off command passes, and the
+hand-off views of this repository describe it. The block does not meet two
+of its targets, each with its figure and cause in the repository's pending
 list:
 
 - The clock insertion delay at ss (table above), 0.149 ns over the limit.
@@ -281,6 +282,11 @@ list:
   met4 on met1 and met2 where the detailed router joins neighbouring pins
   of one net, antenna diodes included (6,626 counts under the pin-access
   reading). Rules 2, 3 and 4 hold.
+
+Release 1.4 routes the clock nets above the gates first and cut rule 1 to
+37 counts on its main route, with an insertion delay of 3.594 ns at ss, but
+it does not pass the sign-off command (antennas, slews at ss and met3 area
+on the clock wires). Do not take its views.
 
 The clock nets above the gates carry 192 antenna diodes (``diode_2``)
 beside their inputs. They load the tree like any other pin and are part of

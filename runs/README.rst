@@ -335,4 +335,14 @@ not yet committed.
      - 0
      - n/a
      - preroute_flow.rst
+   * - release 1.4, start 7
+     - 1352269 to 2a3fb8d
+     - GDS, sign-off (FAIL: antenna, electrical, routing)
+     - slack check passed (figure not recorded)
+     - 0
+     - slack check passed
+     - 0
+     - 0 (router); 5 met3 minimum-area shapes in the sign-off's router check
+     - n/a
+     - release_1_4.rst
 
