@@ -337,12 +337,12 @@ not yet committed.
      - preroute_flow.rst
    * - release 1.4, start 7
      - 1352269 to 2a3fb8d
-     - GDS, sign-off (FAIL: antenna, electrical, routing)
-     - slack check passed (figure not recorded)
+     - GDS, sign-off (FAIL: antenna, electrical, routing, drc)
+     - +0.529
      - 0
-     - slack check passed
+     - +0.096
      - 0
      - 0 (router); 5 met3 minimum-area shapes in the sign-off's router check
-     - n/a
+     - 328,377
      - release_1_4.rst
 

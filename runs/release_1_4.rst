@@ -114,11 +114,16 @@ Sign-off of start 7
    FAIL  routing      5 of 6 items passed
          fail rules/Min_Area/met3: 5 in .../violations.txt: clock_tap_136 at 1492.598 1366.507 um, clock_tap_137 at 1522.037 1386.132 um, clock_tap_69 at 1249.923 1312.108 um and 2 more
 
-Every other check that had finished when this was written passed: lock,
-design, size, structure, equiv, bench, crossings, coverage, placement,
-grid, parasitics, corners, slack (45 of 45, setup and hold in both modes at
-ss, tt and ff), macros, constrained, clocks (the clock pin slew at tt
-among them), exceptions, sdc, power, rtl, gatesim, mutants and ir.
+   FAIL  drc          3 of 4 items passed
+         fail rule/m3.6: 5 of 'm3.6 : min. m3 area : 0.240um²' at (1522.04, 1386.13) in bgs, (1492.60, 1366.51) in bgs, (1411.84, 1355.63) in bgs and 2 more
+   SIGNOFF FAIL bgs (not signed off): 25 passed; failed: routing, antenna, drc, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, equiv, bench,
+crossings, coverage, placement, grid, parasitics, corners, slack (45 of
+45), macros, constrained, clocks, exceptions, sdc, power, rtl, gatesim,
+mutants, ir, lvs and goals. The run's ``--record`` figures are in the table
+below and were not written to ``runs/signoff.csv``, which keeps release
+1.3's.
 
 The project's checks on the same layout:
 
@@ -148,7 +153,7 @@ Before and after
      - Release 1.4, start 7
    * - Sign-off verdict
      - SIGNOFF PASS
-     - FAIL (antenna, electrical, routing)
+     - FAIL (antenna, electrical, routing, drc)
    * - Rule 1, pin-access and strict readings
      - 6,626 and 5,790
      - 37 and 20 before the free route, 648 and 479 after it
@@ -164,6 +169,24 @@ Before and after
    * - Slew misses at ss
      - 0
      - 5 pins (``u_prob/_1699_/A`` 1.212 ns)
+   * - Setup, func, at ss, tt, ff
+     - +0.578, +3.364, +4.269 ns
+     - +0.529, +3.342, +4.253 ns
+   * - Setup, shift, at ss, tt, ff
+     - +5.147, +9.067, +10.631 ns
+     - +4.824, +8.883, +10.520 ns
+   * - Hold, func, at ss, tt, ff
+     - +0.480, +0.200, +0.098 ns
+     - +0.527, +0.208, +0.098 ns
+   * - Hold, shift, at ss, tt, ff
+     - +0.480, +0.200, +0.098 ns
+     - +0.317, +0.171, +0.096 ns
+   * - Worst register clock pin slew at tt
+     - 121.3 ps
+     - 121.7 ps
+   * - Cell area, wire length (sign-off figures)
+     - 328,137 um2, 2.073 m
+     - 328,377 um2, 2.098 m
    * - met3 shapes under the minimum area (router check)
      - 0
      - 22 on start 6, 5 after the free route

@@ -21,8 +21,8 @@ before all others (doc/plan.rst, Clocking). It came from seven starts at
 commits 1352269 to 2a3fb8d, not from one `make signoff`, because the route
 step's new sessions failed in ways that only the full design showed, each
 fixed before the next start (runs/release_1_4.rst). **Its sign-off verdict
-is SIGNOFF FAIL** (antenna: 3 nets, electrical: 5 slew pins at ss, routing:
-5 met3 shapes under the minimum area). Release 1.3 stays the last release
+is SIGNOFF FAIL** (antenna: 3 nets, electrical: 5 slew pins at ss, routing
+and drc: 5 met3 shapes under the minimum area). Release 1.3 stays the last release
 that signs off, and the table below keeps its figures.
 
 What release 1.4 showed:
@@ -36,8 +36,8 @@ What release 1.4 showed:
   longer has that route (commit 20eaa46).
 - Clock insertion 3.594 ns at ss and tree skew 0.631 ns, against 3.649 and
   0.671 ns on release 1.3. Release 1.2's 3.545 ns stays the best insertion.
-- Setup, hold, clock pin slew, LVS, IR drop and the equivalence and bench
-  checks passed.
+- Setup (+0.529 ns at ss), hold (+0.096 ns at ff), clock pin slew at tt
+  (121.7 ps), LVS, IR drop and the equivalence and bench checks passed.
 
 A run of the antenna step at commit 20eaa46 on a copy of the same build
 (start 8) had not finished when this was written.
