@@ -202,10 +202,61 @@ last pins, and the rebuilt clock wires lack met3 area at 22 via jogs.
 Start 8
 -------
 
-Start 8 runs ``make route_antennas``, ``final``, ``handoff`` and
-``signoff_checks SIGNOFF_ARGS=--record`` at commit 20eaa46 on a copy of
-this build, from the same main route, so that the antenna step ends without
-the free route. It had not finished when this record was written.
+Start 8 ran ``make route_antennas``, ``final``, ``handoff`` and
+``signoff_checks SIGNOFF_ARGS=--record`` at commit 20eaa46, on a copy of
+this build from the same main route, so that the antenna step ends without
+the free route. Its layout is the flow of the repository from the main
+route on, and release 1.4's final state.
+
+.. list-table:: Antenna rounds of start 8
+   :header-rows: 1
+
+   * - Round
+     - Work
+     - After the round
+   * - 1
+     - 59 ``buf_2`` at bank inputs
+     - 169 nets over the ratio
+   * - 2, 3, 4
+     - 465, 83 and 4 diodes
+     - 15, 1, 0
+   * - 5
+     - 6 slew and 2 load misses on the extraction: cells resized, 2 bank
+       outputs buffered, 52 nets routed again
+     - 1
+   * - 6
+     - 2 diodes
+     - 0
+   * - 7
+     - 6 slew and 1 load miss: one cell resized
+     - 0
+   * - 8
+     - 3 slew misses: the repair changed nothing
+     - 0
+   * - 9
+     - 3 slew misses left, step ended
+     - 0
+
+All 219 clock nets above the gates kept their wires in every round, and
+``scripts/check_rules.py`` gives the same rule 1 before and after the step::
+
+   1        37  FAIL    clock trunks on met3 and met4 at double spacing, lower layers only in the cell of their pin
+   Rule 1 under the strict reading (via stacks on the pin shapes), for information: 20
+     nets with violations: 1
+       clock_tree_0_1_0_0: 37
+
+The sign-off command on start 8's finished layout::
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 5 pins over; worst u_prob/_1699_/A 1.208 ns (at most 1), u_prob/_1703_/A 1.208 ns (at most 1)
+   FAIL  routing      5 of 6 items passed
+         fail rules/Min_Area/met3: 22 in .../violations.txt: clock_tap_111 at 1658.197 1235.947 um, clock_tap_114 at 1934.402 1023.788 um, clock_tap_136 at 1455.798 1366.507 um and 19 more
+
+``scripts/check_clock.py`` on its hand-off SPEF: insertion 3.608 ns at ss,
+2.059 at tt and 1.389 at ff, tree skew 0.634, 0.359 and 0.231 ns, both
+modes alike. The worst slew misses are loads of one ``u_prob`` net, which
+the step's repair found on its extraction and did not change.
 
 Pictures
 --------

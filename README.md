@@ -17,30 +17,29 @@ grey, clock cells orange, pins red); runs/release_1_3.rst records that run.
 ## Release 1.4
 
 Release 1.4 builds the flow that routes the clock nets above the gates
-before all others (doc/plan.rst, Clocking). It came from seven starts at
-commits 1352269 to 2a3fb8d, not from one `make signoff`, because the route
+before all others (doc/plan.rst, Clocking). It came from eight starts at
+commits 1352269 to 20eaa46, not from one `make signoff`, because the route
 step's new sessions failed in ways that only the full design showed, each
-fixed before the next start (runs/release_1_4.rst). **Its sign-off verdict
-is SIGNOFF FAIL** (antenna: 3 nets, electrical: 5 slew pins at ss, routing
-and drc: 5 met3 shapes under the minimum area). Release 1.3 stays the last release
-that signs off, and the table below keeps its figures.
+fixed before the next start (runs/release_1_4.rst). Its final state is the
+eighth start, whose antenna step is the flow's of commit 20eaa46. **Its
+sign-off verdict is SIGNOFF FAIL**: electrical (5 slew pins at ss,
+`u_prob/_1699_/A` at 1.208 ns against 1 ns) and routing (22 met3 shapes
+under the minimum area on the rebuilt clock wires). Release 1.3 stays the
+last release that signs off, and the table below keeps its figures.
 
 What release 1.4 showed:
 
-- Rule 1 fell from 6,626 to 37 counts (20 under the strict reading) on the
-  main route, all on `clock_tree_0_1_0_0`, the one net that the pre-route
-  left to the main route because an input stayed over its antenna limit
-  through six rounds. A last detailed route with every net free, meant to
-  mend 22 met3 shapes under the minimum area on the rebuilt clock wires,
-  raised it to 648 and left three nets over the antenna ratio. The flow no
-  longer has that route (commit 20eaa46).
-- Clock insertion 3.594 ns at ss and tree skew 0.631 ns, against 3.649 and
+- Rule 1 fell from 6,626 to 37 counts (20 under the strict reading), all on
+  `clock_tree_0_1_0_0`, the one net that the pre-route left to the main
+  route because an input stayed over its antenna limit through six rounds.
+  The other 218 nets carry none.
+- No net over the antenna ratio, and the antenna step kept all 219 clock
+  wires as they were.
+- Clock insertion 3.608 ns at ss and tree skew 0.634 ns, against 3.649 and
   0.671 ns on release 1.3. Release 1.2's 3.545 ns stays the best insertion.
-- Setup (+0.529 ns at ss), hold (+0.096 ns at ff), clock pin slew at tt
-  (121.7 ps), LVS, IR drop and the equivalence and bench checks passed.
-
-A run of the antenna step at commit 20eaa46 on a copy of the same build
-(start 8) had not finished when this was written.
+- The seventh start ended with a detailed route of every net free, which
+  mended most of the met3 area faults but rerouted every clock net above
+  the gates and raised rule 1 to 648. The flow no longer has it.
 
 ## Release 1.3
 
@@ -80,9 +79,10 @@ reset, the hand-off views and their own check, the router's checks, clock
 tree skew, and manufacturability rules 2, 3 and 4.
 
 Open: rule 1 and the clock insertion delay (above), and release 1.4's
-sign-off faults: the antenna limit of `clock_tap_buffer_59/A` in the
-pre-route, the slew of `u_prob/_1699_/A` and four more pins at ss after
-the antenna step, and met3 area on the rebuilt clock wires.
+sign-off faults: the slew of `u_prob/_1699_/A` and four more pins at ss
+after the antenna step, met3 area on the rebuilt clock wires, and the
+antenna limit of `clock_tap_buffer_59/A` in the pre-route, which leaves
+rule 1 at 37.
 
 ## Targets and results
 
