@@ -345,4 +345,14 @@ not yet committed.
      - 0 (router); 5 met3 minimum-area shapes in the sign-off's router check
      - 328,377
      - release_1_4.rst
+   * - release 1.4, start 8
+     - 1352269, af0f8dd, 20eaa46
+     - GDS, sign-off (FAIL: electrical, routing)
+     - slack check passed
+     - 0
+     - slack check passed
+     - 0
+     - 0 (router); 22 met3 minimum-area shapes in the sign-off's router check
+     - n/a
+     - release_1_4.rst
 

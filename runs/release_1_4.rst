@@ -52,6 +52,12 @@ under /var/cache, with ``NUM_CORES=8``.
        sign-off command failed on electrical (8 slew and 2 load misses),
        routing and drc (22 met3 shapes under the minimum area on the clock
        nets)
+   * - 8
+     - 20eaa46
+     - ``make route_antennas``, ``final``, ``handoff``, ``signoff_checks
+       SIGNOFF_ARGS=--record`` on a copy of the build from the main route
+     - the flow's antenna step without the free route; release 1.4's final
+       state (section Start 8)
    * - 7
      - 67e4c20 to 2a3fb8d
      - antenna rounds 5 to 11 on the saved round 4, then fill, the rule
@@ -262,8 +268,8 @@ Pictures
 --------
 
 ``runs/route_release_1_4.png`` is written by ``scripts/layout_picture.py``
-from start 7's ``6_final.odb``, and ``runs/congestion_release_1_4.png`` by
-the same script with ``--guides`` from its ``5_1_grt.odb``, which holds the
+from start 8's ``6_final.odb``, and ``runs/congestion_release_1_4.png`` by
+the same script with ``--guides`` from the build's ``5_1_grt.odb``, which holds the
 guides of the main route: those of the other nets around the frozen clock
 wiring.
 
