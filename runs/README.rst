@@ -347,12 +347,12 @@ not yet committed.
      - release_1_4.rst
    * - release 1.4, start 8
      - 1352269, af0f8dd, 20eaa46
-     - GDS, sign-off (FAIL: electrical, routing)
-     - slack check passed
+     - GDS, sign-off (FAIL: electrical, routing, drc)
+     - +0.524
      - 0
-     - slack check passed
+     - +0.094
      - 0
      - 0 (router); 22 met3 minimum-area shapes in the sign-off's router check
-     - n/a
+     - 328,377
      - release_1_4.rst
 

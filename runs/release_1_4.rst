@@ -258,6 +258,16 @@ The sign-off command on start 8's finished layout::
          fail slew/func/ss_100C_1v60: 5 pins over; worst u_prob/_1699_/A 1.208 ns (at most 1), u_prob/_1703_/A 1.208 ns (at most 1)
    FAIL  routing      5 of 6 items passed
          fail rules/Min_Area/met3: 22 in .../violations.txt: clock_tap_111 at 1658.197 1235.947 um, clock_tap_114 at 1934.402 1023.788 um, clock_tap_136 at 1455.798 1366.507 um and 19 more
+   FAIL  drc          3 of 4 items passed
+         fail rule/m3.6: 22 of 'm3.6 : min. m3 area : 0.240um²' at (2173.40, 1437.23) in bgs, (1522.04, 1386.13) in bgs, (1492.60, 1366.51) in bgs and 19 more
+   SIGNOFF FAIL bgs (not signed off): 26 passed; failed: routing, drc, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, LVS and slack among them. Setup is +0.524 ns at
+ss, +3.349 at tt and +4.258 at ff in func, and +4.837, +8.890 and +10.524
+in shift; hold +0.526, +0.208 and +0.098 ns in func and +0.311, +0.167 and
++0.094 in shift; the worst register clock pin slew at tt 121.7 ps. Cell
+area 328,377 um2, wire 2.099 m. These ``--record`` figures were not
+written to ``runs/signoff.csv``, which keeps release 1.3's.
 
 ``scripts/check_clock.py`` on its hand-off SPEF: insertion 3.608 ns at ss,
 2.059 at tt and 1.389 at ff, tree skew 0.634, 0.359 and 0.231 ns, both

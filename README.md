@@ -23,8 +23,9 @@ step's new sessions failed in ways that only the full design showed, each
 fixed before the next start (runs/release_1_4.rst). Its final state is the
 eighth start, whose antenna step is the flow's of commit 20eaa46. **Its
 sign-off verdict is SIGNOFF FAIL**: electrical (5 slew pins at ss,
-`u_prob/_1699_/A` at 1.208 ns against 1 ns) and routing (22 met3 shapes
-under the minimum area on the rebuilt clock wires). Release 1.3 stays the
+`u_prob/_1699_/A` at 1.208 ns against 1 ns), and routing and drc (22 met3
+shapes under the minimum area on the rebuilt clock wires). Setup (+0.524 ns
+at ss), hold (+0.094 ns at ff), clock pin slew, LVS and the rest pass. Release 1.3 stays the
 last release that signs off, and the table below keeps its figures.
 
 What release 1.4 showed:
