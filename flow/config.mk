@@ -127,18 +127,36 @@ export BGS_ROUTED_HOLD_MARGIN = 0.15
 # at the 20th with two met4 spacing violations at a bank's edge, which the
 # same routes cleared in their 23rd. The detailed router's result depends on
 # its thread count, so every step that routes runs at the release's count
-# whatever NUM_CORES is. The frozen clock nets get their wires back after the
-# main route (flow/clock_release.tcl).
-export PRE_DETAIL_ROUTE_TCL = flow/detail_route_setup.tcl
-export POST_DETAIL_ROUTE_TCL = flow/clock_release.tcl
+# whatever NUM_CORES is.
 export BGS_ROUTE_THREADS = 8
 export DETAILED_ROUTE_END_ITERATION = 40
 
-# The flow's antenna repair after detailed routing would route a second time
-# in the main route's session, so it is off. flow/antenna_eco.tcl repairs the
-# signal nets after the main route instead, in rounds of one session each,
-# and buffers the bank inputs that diodes cannot cover.
+# Route step
+# BGS_CLOCK_PREROUTE = 0 (the default) builds release 1.3's route: the
+# repairs on the global routes before the main route (flow/route_repair.tcl),
+# the flow's antenna repair after it in the same session, and a buffer beside
+# each bank input still over the ratio (flow/bank_input_route.tcl).
+# BGS_CLOCK_PREROUTE = 1 builds release 1.4's route with the clock pre-route
+# (runs/release_1_4.rst, runs/release_1_5.rst), which has not signed off.
+export BGS_CLOCK_PREROUTE ?= 0
+ifeq ($(BGS_CLOCK_PREROUTE),1)
+# The frozen clock nets get their wires back after the main route
+# (flow/clock_release.tcl). The flow's antenna repair after detailed routing
+# would route a second time in the main route's session, so it is off.
+# flow/antenna_eco.tcl repairs the signal nets after the main route instead,
+# in rounds of one session each, and buffers the bank inputs that diodes
+# cannot cover.
+export PRE_DETAIL_ROUTE_TCL = flow/detail_route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = flow/clock_release.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+else
+# Release 1.1's signal nets needed all five rounds of the flow's antenna
+# repair (runs/antenna_repair.rst)
+export PRE_DETAIL_ROUTE_TCL = flow/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = flow/bank_input_route.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+endif
 export BGS_ECO_ROUNDS = 14
 export BGS_ECO_RETRIES = 8
 # Margins (%) of the slew and load repair on the antenna step's extraction,
