@@ -83,6 +83,28 @@ proc clock_pin_ratios {net} {
   return $shares
 }
 
+# Side-area ratio and limit of one input on met3 and met4, as a dictionary
+# of layer to ratio and limit
+proc clock_pin_layers {net pin} {
+  utl::redirectStringBegin
+  check_antennas -net [$net getName] -verbose
+  set report [utl::redirectStringEnd]
+  set layers {}
+  set current ""
+  set layer ""
+  set ratio ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> current]} {
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+    } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \(Side area\)} $line -> required]
+              && $current eq $pin && $layer in {met3 met4}} {
+      dict set layers $layer [list $ratio $required]
+    }
+  }
+  return $layers
+}
+
 # Find each input on the nets above the gates whose ratio on the global
 # routes is over the given share of its limit, its diodes counted. On
 # releases 1.1 and 1.2 no gate input on a tap net over a fifth of its limit

@@ -13,6 +13,7 @@
 # the other nets were set aside, and stop with DRT-0218. A later call would
 # also remove the wires of nets that were special at the session's first
 # call (runs/rule1_preroute.rst).
+set ::clock_preroute_watch {}
 proc clock_preroute {drc_report {new_guides 0}} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_double_spacing]
@@ -105,16 +106,29 @@ proc clock_preroute {drc_report {new_guides 0}} {
   # Find the inputs that the routed wires leave over the antenna ratio, with
   # a margin, since these wires stay as they are
   set over_inputs {}
+  set over_layers {}
   foreach net $clock_nets {
-    if {[dict exists $unresolved [$net getName]] || [$net getWire] eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {$pin in $::clock_preroute_watch} {
+        puts "Clock pre-route: $pin on its routed wire at [clock_layer_text [clock_pin_layers $net $pin]]"
+      }
+    }
+    if {[dict exists $unresolved [$net getName]]} {
       continue
     }
     dict for {pin share} [clock_pin_ratios $net] {
       set iterm [$block findITerm $pin]
       if {$share > $::env(BGS_PREROUTE_ANTENNA_SHARE) && $iterm ne "NULL"
           && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-        puts [format "Clock pre-route: %s on %s at %.2f of its antenna limit" $pin [$net getName] $share]
+        set layers [clock_pin_layers $net $pin]
+        puts [format "Clock pre-route: %s on %s at %.2f of its antenna limit (%s)" $pin [$net getName] $share \
+          [clock_layer_text $layers]]
         lappend over_inputs $iterm
+        dict set over_layers $pin $layers
       }
     }
   }
@@ -143,7 +157,91 @@ proc clock_preroute {drc_report {new_guides 0}} {
   puts "Clock pre-route: $frozen nets frozen, [dict size $unresolved] with violations:\
     [join [dict keys $unresolved] {, }]; [dict size $over_nets] over the antenna ratio:\
     [join [dict keys $over_nets] {, }]"
-  return [dict create unresolved $unresolved over_inputs $over_inputs]
+  return [dict create unresolved $unresolved over_inputs $over_inputs over_layers $over_layers]
+}
+
+# Side-area ratio and limit by layer as text for the log
+proc clock_layer_text {layers} {
+  set parts {}
+  dict for {layer values} $layers {
+    lappend parts "[lindex $values 0] of [lindex $values 1] on $layer"
+  }
+  return [join $parts ", "]
+}
+
+# Block met3 in a ring around an input's cell and the diodes of its net
+# nearby, so that the router leaves them on met4 and only the met3 inside
+# the ring is joined to the gate. The ring keeps 1.5 um clear of every cell
+# with a clock pin, since with the ring against the cells the router left
+# met3 spacing faults to it. Return the blockages, which the caller removes
+# after the route.
+proc clock_preroute_hop_ring {iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set met3 [[[ord::get_db] getTech] findLayer met3]
+  set reach [expr {10 * $dbu}]
+  set gap [expr {round(1.5 * $dbu)}]
+  set width [expr {2 * $dbu}]
+  set box [[$iterm getInst] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach other [[$iterm getNet] getITerms] {
+    set cell [$other getInst]
+    set cell_box [$cell getBBox]
+    if {[[$cell getMaster] getType] eq "CORE_ANTENNACELL"
+        && [$cell_box xMax] > $x0 - $reach && [$cell_box xMin] < $x1 + $reach
+        && [$cell_box yMax] > $y0 - $reach && [$cell_box yMin] < $y1 + $reach} {
+      set x0 [expr {min($x0, [$cell_box xMin])}]
+      set y0 [expr {min($y0, [$cell_box yMin])}]
+      set x1 [expr {max($x1, [$cell_box xMax])}]
+      set y1 [expr {max($y1, [$cell_box yMax])}]
+    }
+  }
+  set x0 [expr {$x0 - $gap}]
+  set y0 [expr {$y0 - $gap}]
+  set x1 [expr {$x1 + $gap}]
+  set y1 [expr {$y1 + $gap}]
+
+  # Take in every cell with a pin on a net above the gates that the ring
+  # would cover, since that pin's via stack lands on met3
+  set rule [[$iterm getNet] getNonDefaultRule]
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      foreach other [$net getITerms] {
+        dict set cells [[$other getInst] getName] [$other getInst]
+      }
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach cell [dict values $cells] {
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] <= $x0 - $width - $gap || [$cell_box xMin] >= $x1 + $width + $gap
+          || [$cell_box yMax] <= $y0 - $width - $gap || [$cell_box yMin] >= $y1 + $width + $gap
+          || ([$cell_box xMin] >= $x0 + $gap && [$cell_box xMax] <= $x1 - $gap
+              && [$cell_box yMin] >= $y0 + $gap && [$cell_box yMax] <= $y1 - $gap)} {
+        continue
+      }
+      set x0 [expr {min($x0, [$cell_box xMin] - $gap)}]
+      set y0 [expr {min($y0, [$cell_box yMin] - $gap)}]
+      set x1 [expr {max($x1, [$cell_box xMax] + $gap)}]
+      set y1 [expr {max($y1, [$cell_box yMax] + $gap)}]
+      set grown 1
+    }
+  }
+  set ring {}
+  foreach bar [list \
+      [list [expr {$x0 - $width}] [expr {$y0 - $width}] [expr {$x1 + $width}] $y0] \
+      [list [expr {$x0 - $width}] $y1 [expr {$x1 + $width}] [expr {$y1 + $width}]] \
+      [list [expr {$x0 - $width}] $y0 $x0 $y1] \
+      [list $x1 $y0 [expr {$x1 + $width}] $y1]] {
+    lappend ring [odb::dbObstruction_create $block $met3 {*}$bar]
+  }
+  puts [format "Clock pre-route: met3 ring around %s/%s, inside (%.2f, %.2f) to (%.2f, %.2f) um" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$x0 / double($dbu)}] \
+    [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  return $ring
 }
 
 # Freeze a routed net as special wiring. The copies on met3 and met4 are
@@ -184,9 +282,59 @@ proc clock_preroute_freeze {net} {
         [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
     }
   }
-  odb::dbStringProperty_create $net clock_preroute_wire [clock_preroute_save $wire]
+  set codes [clock_preroute_save $wire]
+  set stored [clock_preroute_stored $wire]
   odb::dbWire_destroy $wire
+
+  # Copy the patches too, which the path iterator leaves out. The router
+  # writes each one after a point of its own.
+  foreach code $codes {
+    set values [lassign $code kind]
+    switch $kind {
+      path {
+        set layer [$tech findLayer [lindex $values 0]]
+      }
+      junction {
+        set layer [$tech findLayer [lindex $values 3]]
+      }
+      point {
+        lassign $values x y
+      }
+      rect {
+        lassign $values x0 y0 x1 y1
+        set grow [expr {[$layer getName] in {met3 met4} ? $extra : 0}]
+        odb::dbSBox_create $swire $layer [expr {$x + $x0 - $grow}] [expr {$y + $y0 - $grow}] \
+          [expr {$x + $x1 + $grow}] [expr {$y + $y1 + $grow}] NONE
+      }
+    }
+  }
+
+  # Rebuild the wire once to check the round trip, then keep only its codes
+  clock_preroute_rebuild $net $codes $stored
+  odb::dbWire_destroy [$net getWire]
+  odb::dbStringProperty_create $net clock_preroute_wire $codes
+  odb::dbStringProperty_create $net clock_preroute_stored $stored
   $net setSpecial
+}
+
+# Return a wire's stored codes and data, which fix the layer and box of
+# every segment, via and patch
+proc clock_preroute_stored {wire} {
+  set stored {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend stored [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $stored
+}
+
+# Rebuild a net's wire from its codes, and stop unless the new wire stores
+# exactly the codes and data of the routed one. The patches that the router
+# adds for minimum area were once lost here.
+proc clock_preroute_rebuild {net codes stored} {
+  clock_preroute_load $net $codes
+  if {[clock_preroute_stored [$net getWire]] ne $stored} {
+    utl::error FLW 36 "Clock pre-route: the rebuilt wire of [$net getName] differs from its routed wire"
+  }
 }
 
 # Return a frozen net to an unrouted ordinary net, for another round
@@ -194,9 +342,11 @@ proc clock_preroute_thaw {net} {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
-  set property [odb::dbStringProperty_find $net clock_preroute_wire]
-  if {$property ne "NULL"} {
-    odb::dbProperty_destroy $property
+  foreach name {clock_preroute_wire clock_preroute_stored} {
+    set property [odb::dbStringProperty_find $net $name]
+    if {$property ne "NULL"} {
+      odb::dbProperty_destroy $property
+    }
   }
   $net clearSpecial
 }
@@ -283,10 +433,10 @@ proc clock_preroute_save {wire} {
         lappend codes [list tech_via [[$decoder getTechVia] getName]]
       }
       8 {
-        # A patch is stored against the last point
-        set shape [$wire getShape [$decoder getJunctionId]]
-        lappend codes [list rect [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
-          [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]]
+        # Read a patch's four offsets from the wire's data at its own code,
+        # since the decoder gives them only through reference arguments
+        set index [$decoder getJunctionId]
+        lappend codes [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
       }
       9 {
         lappend codes [list iterm [[$decoder getITerm] getId]]
@@ -378,8 +528,13 @@ proc clock_preroute_release {} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    clock_preroute_load $net [$property getValue]
+    set stored [odb::dbStringProperty_find $net clock_preroute_stored]
+    if {$stored eq "NULL"} {
+      utl::error FLW 37 "Clock pre-route: [$net getName] has no stored wire to check"
+    }
+    clock_preroute_rebuild $net [$property getValue] [$stored getValue]
     odb::dbProperty_destroy $property
+    odb::dbProperty_destroy $stored
     incr released
   }
   if {$released == 0} {

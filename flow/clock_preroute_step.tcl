@@ -47,17 +47,51 @@ if {$round == 1} {
   clock_upper_rule
 }
 
+# Ring with blocked met3 the inputs that an earlier round found over the
+# ratio with a diode already in place
+set hop_property [odb::dbStringProperty_find $block clock_preroute_hop_pins]
+set hop_pins [expr {$hop_property eq "NULL" ? {} : [$hop_property getValue]}]
+set rings {}
+foreach pin $hop_pins {
+  lappend rings {*}[clock_preroute_hop_ring [$block findITerm $pin]]
+}
+set ::clock_preroute_watch $hop_pins
+
 # Route and freeze the nets above the gates
 set outcome [clock_preroute $reports/5_1_preroute_drc_$round.rpt [expr {$round > 1}]]
 set unresolved [dict get $outcome unresolved]
 set over_inputs [dict get $outcome over_inputs]
+set over_layers [dict get $outcome over_layers]
+foreach ring $rings {
+  odb::dbObstruction_destroy $ring
+}
 
-# Give each input over the ratio a diode beside it
+# Give each input over the ratio a diode beside it. A diode_2 lifts the
+# met3 limit from 400 to about 2,770, and each further one by only about
+# 170, so an input that is still over with a diode in place gets the met3
+# ring in the next round instead, and joins the net on met4.
 set moved {}
+set hops 0
+set ringed {}
 foreach iterm $over_inputs {
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set met3 [expr {[dict exists $over_layers $pin met3] ? [dict get $over_layers $pin met3] : {0 0}}]
+  if {[lindex $met3 1] > 400 && $pin ni $hop_pins} {
+    lappend hop_pins $pin
+    incr hops
+    lappend ringed [[$iterm getNet] getName]
+    puts "Clock pre-route round $round: $pin at [lindex $met3 0] of [lindex $met3 1] on met3 with its diodes,\
+      ringed in the next round"
+    continue
+  }
   set diode [clock_input_diode $iterm]
-  puts "Clock pre-route round $round: [$diode getName] beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts "Clock pre-route round $round: [$diode getName] beside $pin"
   lappend moved $diode
+}
+if {$hop_property eq "NULL"} {
+  odb::dbStringProperty_create $block clock_preroute_hop_pins $hop_pins
+} else {
+  $hop_property setValue $hop_pins
 }
 
 # Move the cell whose pin is nearest each violation along its row, and route
@@ -179,7 +213,7 @@ dict for {name box} $unresolved {
 # legalize the new and moved cells with every other cell in place
 set clock_rule [$block findNonDefaultRule clock_double_spacing]
 set changed {}
-foreach name [dict keys $unresolved] {
+foreach name [concat [dict keys $unresolved] $ringed] {
   dict set changed $name 1
 }
 foreach inst $moved {
@@ -201,16 +235,16 @@ if {[llength $moved]} {
 }
 
 # Run another round while nets are left and rounds remain
-if {[llength $moved] && $round < $last_round} {
+if {[llength $moved] + $hops && $round < $last_round} {
   orfs_write_db $results/5_1_preroute.odb
   set handle [open $results/5_1_preroute.next w]
   puts $handle [expr {$round + 1}]
   close $handle
-  puts "Clock pre-route round $round: [llength $moved] cells changed, another round follows"
+  puts "Clock pre-route round $round: [llength $moved] cells changed and $hops inputs ringed, another round follows"
   exit
 }
 file delete -force $results/5_1_preroute.next
-if {[llength $moved]} {
+if {[llength $moved] + $hops} {
   utl::warn FLW 33 "Clock pre-route: [dict size $unresolved] nets with violations and [llength $over_inputs]\
     inputs over the antenna ratio after the last round, left to the main route"
 }
