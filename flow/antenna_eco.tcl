@@ -21,6 +21,7 @@ source flow/padding.tcl
 source flow/antenna_repair.tcl
 source flow/clock_preroute.tcl
 source flow/bank_input_eco.tcl
+source flow/routed_slew.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 file delete -force $results/5_2_eco.next
@@ -109,6 +110,7 @@ proc electrical_repair {} {
   set rules [rules_off]
   global_route -start_incremental
   repair_design -slew_margin $::env(BGS_ECO_SLEW_MARGIN) -cap_margin $::env(BGS_ECO_CAP_MARGIN) -verbose
+  puts "Electrical repair: [buffer_routed_slews $::env(BGS_ECO_SLEW_MARGIN)] nets buffered along their routed wires"
 
   # Buffer each bank output that is still over its load limit just outside
   # the bank, since the repair leaves nets that a macro drives alone
