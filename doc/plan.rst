@@ -755,93 +755,128 @@ shift mode follows the flow's own repair after the clock tree
 
 Clock nets from the port to the gate inputs route on met3 and met4 at double
 spacing (rule 1 below). The nets from the gates to the sinks are the only
-clock nets on lower layers. Routed with the other nets, the detailed router
-joins neighbouring clock pins of one net on met1 and met2, because it keeps
-to the global route's guides only by routing cell, not by layer
-(runs/rule1_trials.rst). The nets above the gates are therefore routed in
-detail before all others, and ``make route`` runs in sessions:
+clock nets on lower layers. The global router sees only the layers of these
+nets. Their double spacing is given to them for the detailed routes alone,
+since the global router's model of the rule swung around a few overflows and
+ended in a heap underflow (runs/clock_antennas.rst).
+
+Route step
+~~~~~~~~~~
+
+``make route`` builds release 1.3's route by default, in two sessions:
 
 .. list-table::
    :header-rows: 1
 
    * - Session
-     - Script
-     - Work
-   * - Global route
-     - ORFS ``global_route.tcl``
+     - Reads
+     - Does
+     - Writes
+   * - Global route (ORFS ``global_route.tcl``)
+     - ``4_cts.odb``
      - long nets buffered, clock nets above the gates on met3 and met4
-   * - Repairs and pre-route, in rounds
-     - ``flow/clock_preroute_step.tcl``
-     - first round: antennas, slews, loads and hold on the global routes,
-       clock diodes and the double-spacing rule. Every round: the nets above
-       the gates routed alone and frozen. Last round: the other nets routed
-       globally around the frozen wiring, with antenna jumpers on those
-       guides
-   * - Main route
-     - ORFS ``detail_route.tcl``
-     - every other net, then the frozen nets' wires given back
-   * - Antenna repair, in rounds
-     - ``flow/antenna_eco.tcl``
-     - diodes and jumpers on the signal nets over the ratio, buffers at bank
-       inputs, then slews and loads on the extracted wires, with the clock
-       nets frozen again
+     - ``5_1_grt.odb``
+   * - Main route (ORFS ``detail_route.tcl``)
+     - ``5_1_grt.odb``
+     - ``flow/route_repair.tcl``: antennas, slews, loads and hold on the
+       global routes, clock diodes and the double-spacing rule. Then the
+       detailed route, up to five rounds of the flow's antenna repair, each
+       followed by a detailed route of the repaired nets, and a ``buf_2``
+       beside each bank input still over the ratio
+       (``flow/bank_input_route.tcl``)
+     - ``5_2_route.odb``, then ``5_route.odb`` with fill cells
 
-The pre-route runs with met3 as the lowest routing layer and via access up
-to met3, so each pin is reached by a via stack inside its cell. A net that
-comes out clean is frozen as special wiring, widened on met3 and met4 by the
-rule's extra spacing, since the router keeps only the default spacing to
-special wiring. Its wire is kept as a property of the net and rebuilt after
-the main route. A net that the router leaves with a violation has the cell
-nearest the violation moved along its row, 1 um clear of the grid's via pad
-where the violation is against one, and an input that its routed wire leaves
-over 0.9 of the antenna limit gets a diode beside it. The next round then
-routes every net above the gates again. The last round gives the other
-nets' antennas jumpers only, since the repair's diode placement crashed in
-that session before the repair renamed the diodes of earlier sessions, and
-it repairs no slews, loads or hold,
-because the timer does not see the frozen wires. The first round's diodes
-stay, and the antenna step after the main route adds the rest. The detailed router keeps its model
-of the design from one call to the next in a session, so a second call
-would use the first call's pin access and clear the wires of nets that were
-special at the first (runs/rule1_preroute.rst). Every session therefore calls
-it once, and each round is a session of its own. The detailed route runs at
-eight threads whatever ``NUM_CORES`` is, because its result depends on the
-thread count.
+Routed with the other nets, the detailed router joins neighbouring clock
+pins of one net on met1 and met2, because it keeps to the global route's
+guides only by routing cell, not by layer (runs/rule1_trials.rst). This
+route therefore leaves rule 1 at 6,626 counts on nine nets
+(runs/release_1_3.rst), which stays on the pending list.
 
-The global router sees only the layers of these nets. Their double spacing
-is given to them for the detailed routes alone, since the global router's
-model of the rule swung around a few overflows and ended in a heap underflow
-(runs/clock_antennas.rst).
+With ``BGS_CLOCK_PREROUTE=1`` the step routes the nets above the gates in
+detail before all others, in sessions of their own, since the detailed
+router keeps its model of the design from one call to the next in a session
+(runs/rule1_preroute.rst). This route has not yet signed off
+(runs/release_1_5.rst).
 
-The flow's antenna repair gives the clock nets jumpers only. The clock nets
-above the gates get their own diodes (``flow/clock_diodes.tcl``), each beside
-an input and joined to the net like any other pin, so that the pre-route
-reaches it through a via stack from met3. The clock tree step puts one beside
-the input of every tap and tree cell other than ``clkinv_8`` and
-``clkinv_16``, since the global routes do not foretell the met3 runs into
-those inputs. The first pre-route round gives one more to every input on
-these nets that is over half its limit on the global routes, its diodes
-counted, and each round one more to an input that its pre-routed wire leaves
-over 0.9 of the limit.
+.. list-table::
+   :header-rows: 1
 
-The antenna repair after routing takes the non-default rules off every net
-for its incremental global route, which otherwise stops with a heap
-underflow (GRT-0183) in this OpenROAD, and puts them back before the
+   * - Session
+     - Reads
+     - Does and freezes
+     - Writes
+   * - Global route (ORFS ``global_route.tcl``)
+     - ``4_cts.odb``
+     - as above
+     - ``5_1_grt.odb``, copied to ``5_1_grt_global.odb``
+   * - Pre-route round 1 (``flow/clock_preroute_step.tcl``)
+     - ``5_1_grt_global.odb``
+     - the repairs of ``flow/route_repair.tcl`` on the global routes, then
+       the 219 nets above the gates routed alone on met3 and met4. Each clean
+       net is frozen: its wire is saved as a property of the net, rebuilt
+       once and compared code for code with the routed wire (FLW-36 stops
+       the step on a difference), and kept as widened special wiring.
+     - ``5_1_preroute.odb``
+   * - Pre-route rounds 2 to 6
+     - ``5_1_preroute.odb``
+     - every net above the gates thawed and routed again, with the changes
+       of the round before: a cell moved off a violation, a diode beside an
+       input over 0.9 of its antenna limit, or a met3 ring around an input
+       that a diode did not bring under it. The clean nets are frozen again.
+       The last round routes the other nets globally around the frozen
+       wiring, with antenna jumpers.
+     - ``5_1_preroute.odb``; the last round ``5_1_grt.odb``
+   * - Main route (ORFS ``detail_route.tcl``)
+     - ``5_1_grt.odb``
+     - every other net routed; then ``flow/clock_release.tcl`` rebuilds the
+       frozen wires and compares them with the saved codes
+     - ``5_2_route.odb``, copied to ``5_2_route_main.odb``
+   * - Antenna rounds (``flow/antenna_eco.tcl``)
+     - ``5_2_route.odb`` of the round before
+     - the clock nets frozen again, then one change a round with one
+       detailed route: buffers at bank inputs, diodes and jumpers on the
+       signal nets over the ratio, and once none is over, slews and loads
+       repaired on a SPEF extracted in a session of its own. A round that the
+       router stops with DRT-1231 on a pin starts again with that pin's net
+       routed from scratch.
+     - ``5_2_route.odb``; then fill cells and ``5_route.odb``, and the rule
+       check on ``5_2_route_main.odb`` and ``5_2_route.odb``
+
+A net that comes out clean in a pre-route round is frozen as special wiring,
+widened on met3 and met4 by the rule's extra spacing, since the router keeps
+only the default spacing to special wiring. The patches that the router adds
+for minimum area are copied with the wire. Before this copy read a patch's
+offsets from the decoder, 22 met3 shapes of release 1.4's clock wires were
+under the minimum area (runs/release_1_5.rst).
+
+A net that the router leaves with a violation has the cell nearest the
+violation moved along its row, 1 um clear of the grid's via pad where the
+violation is against one. An input that its routed wire leaves over 0.9 of
+its antenna limit gets a diode beside it. A ``diode_2`` lifts the met3 limit
+from 400 to about 2,770, and each further diode adds only about 170, so an
+input that is still over with a diode in place gets a ring of blocked met3,
+2 um wide, around its cell and the net's diodes beside it. The router then
+leaves the cell on met4, and only the landing of the pin's via stack is met3
+joined to the gate.
+
+The clock nets above the gates get their own diodes
+(``flow/clock_diodes.tcl``), each beside an input and joined to the net like
+any other pin. The clock tree step puts one beside the input of every tap
+and tree cell other than ``clkinv_8`` and ``clkinv_16``, since the global
+routes do not foretell the met3 runs into those inputs. The repairs before
+the main route give one more to every input on these nets that is over half
+its limit on the global routes, its diodes counted.
+
+The flow's antenna repair after routing takes the non-default rules off
+every net for its incremental global route, which otherwise stops with a
+heap underflow (GRT-0183) in this OpenROAD, and puts them back before the
 repaired nets are routed again. It also clears the congestion mark that its
 incremental route leaves on the guides, which the detailed router refuses
 (DRT-0352, runs/antenna_repair.rst). A bank input that is still over the
-ratio gets a ``buf_2`` beside its pin (``flow/bank_input_eco.tcl``), because
-the bank's view gives the input 0.06 um2 of gate area and no number of
-diodes covers its run. The clock nets' cells are held in place, and their
-wires are frozen for the detailed route by the same round trip as in the
-pre-route, so the repair leaves their wires as they were. Once no net is
-over the ratio, a round extracts the wires and repairs slews and loads with
-a margin of 15% for the step to the sign-off's extraction, because the
-pre-route's second global route and the antenna step change wires that the
-repairs before the pre-route saw. Each round is a session with one detailed
-route, and a round
-that the router stops with DRT-1231 on a pin starts again with that pin's
-net routed from scratch.
+ratio gets a ``buf_2`` beside its pin, because the bank's view gives the
+input 0.06 um2 of gate area and no number of diodes covers its run. The
+detailed route runs at eight threads whatever ``NUM_CORES`` is, because its
+result depends on the thread count.
 
 Power grid
 ----------
