@@ -90,14 +90,17 @@ proc ::clock_wire_signatures {rules} {
 # session keeps. In a later session it meets the names of the diodes placed
 # in an earlier one and crashes while placing its first (SIGSEGV in
 # RepairAntennas::setDiodeLoc), so each call first renames the diodes of
-# that name after their database id.
+# that name after their database id. Within one session the detailed
+# router keeps the names it has read, and stops with DRT-0297 on a renamed
+# diode, so a session that routes more than once sets
+# ::antenna_repair_keep_names and keeps the names.
 if {[info commands ::repair_antennas_stock] eq ""} {
   rename ::repair_antennas ::repair_antennas_stock
   proc ::repair_antennas {args} {
     set block [ord::get_db_block]
     set renamed 0
     foreach inst [$block getInsts] {
-      if {[string match ANTENNA_* [$inst getName]]} {
+      if {![info exists ::antenna_repair_keep_names] && [string match ANTENNA_* [$inst getName]]} {
         $inst rename antenna_diode_[$inst getId]
         incr renamed
       }

@@ -6,6 +6,10 @@ set_thread_count $::env(BGS_ROUTE_THREADS)
 source flow/padding.tcl
 source flow/antenna_repair.tcl
 
+# Keep the diodes' names, since the antenna rounds after the detailed route
+# run in this session, where the repair's count of names goes on
+set ::antenna_repair_keep_names 1
+
 # Repair antennas, slews, loads and hold on the global routes
 repair_signal_antennas
 repair_global_design
