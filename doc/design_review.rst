@@ -21,8 +21,9 @@ release 1.2. In both, the reviewer had the requirements and the changed plan
 only. SO-1 to SO-6 are the faults that release 1.2's sign-off run and the
 trials after it showed, with the fixes of release 1.3. SO-7 to SO-14 are
 those of the clock pre-route that release 1.4 puts into the flow, from its
-trial and from release 1.4's own build. They come from those runs and
-trials, not from a separate review.
+trial and from release 1.4's own build, and SO-15 and SO-16 those found while
+closing them for release 1.5. They come from those runs and trials, not
+from a separate review.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -598,13 +599,20 @@ see the case covered.
      - Pre-route round logs (runs/preroute_flow.rst, runs/release_1_4.rst)
    * - SO-10
      - serious
-     - Pre-routed wires leave clock inputs over the antenna ratio
-       (``clock_tap_buffer_59/A`` at 1.55 of the limit), and nothing after
-       the pre-route may change a frozen net.
-     - A diode beside each input over 0.9 of its limit and another round.
-       Not sufficient in every case: a diode counts for the met3 ratio only
-       where the router joins it to the input on met3.
-     - Pre-route round logs; sign-off's antenna check
+     - Pre-routed wires leave clock inputs over the antenna ratio, and
+       nothing after the pre-route may change a frozen net.
+       ``clock_tap_buffer_59/A``, a ``clkdlybuf4s25_1`` input of 0.213 um2,
+       reads 5,585 of 3,610 on met3 (side area) with its diode, and 196 of
+       3,958 on met4: the 740 um met3 run of ``clock_tree_0_1_0_0`` along
+       the north row is joined to it. Release 1.4 added a diode in five
+       rounds, each of which lifts the limit by only about 170.
+     - A diode beside an input over 0.9 of its limit that has none. An input
+       that is still over with a diode gets a ring of blocked met3 around its
+       cell in the next round, 1.5 um clear of every cell with a clock pin,
+       so that the router joins it to the net on met4. On the trial of
+       release 1.5 the input then read 49 of 2,774 on met3 and 208 of 3,958
+       on met4, and all 219 nets were frozen.
+     - Pre-route round logs (runs/release_1_5.rst); sign-off's antenna check
    * - SO-11
      - serious
      - In the last pre-route round, and in an antenna round after the main
@@ -633,19 +641,51 @@ see the case covered.
        pins missed the slew limit at ss (``u_prob/_1699_/A`` at 1.627 ns
        against 1 ns) and 2 bank outputs their load limit
        (``u_map/g_bank[3]`` ``dout1[15]`` at 58.3 fF against 27.6 fF), which
-       the repairs before the pre-route could not see.
+       the repairs before the pre-route could not see. With the repair on
+       extracted wires, 5 pins stayed at 1.208 ns: ``repair_design`` finds
+       ``u_prob/net9962`` over the limit on the SPEF but buffers it on a
+       Steiner tree of 514 um, while the wire goes 1,630 um around bank 1.
      - The antenna step repairs slews and loads on an extraction read as
        SPEF, with 15% margins, routes every net of a changed cell again,
-       and buffers bank outputs outside the bank.
-     - Sign-off's electrical check (runs/release_1_4.rst)
+       and buffers bank outputs outside the bank. A net still over the limit
+       less the margin after ``repair_design`` gets a ``buf_8`` at the middle
+       of its routed wire (``flow/routed_slew.tcl``).
+     - Sign-off's electrical check (runs/release_1_4.rst,
+       runs/release_1_5.rst)
    * - SO-14
      - serious
      - 22 met3 shapes under the minimum area (m3.6, 0.24 um2) on the clock
-       nets' rebuilt wires, where a short met3 jog joins a pin's via stack to
-       met4, failed the sign-off's router and DRC checks.
-     - None yet. A last detailed route with every net free, tried on
-       release 1.4, rerouted all 219 nets and raised rule 1 from 37 to 648,
-       so it is not in the flow. Why the rebuilt wires miss the area was
-       not found; the save of the router's patches is the suspect.
-     - Sign-off's routing and drc checks (runs/release_1_4.rst)
+       nets' rebuilt wires failed the sign-off's router and DRC checks. The
+       save of a frozen wire read each patch that the router adds for
+       minimum area through ``dbWire::getShape`` at the decoder's junction
+       id, which gives an empty box, so every patch came back empty: all 448
+       patches of release 1.4's 218 frozen wires.
+     - The save reads a patch's four offsets from the wire's own data at its
+       code, and the frozen wiring carries the patches too. Every freeze
+       rebuilds the wire once and compares its codes and data with the
+       routed wire's, and the release after the main route compares again;
+       either stops the build with FLW-36 on a difference.
+     - Pre-route and main route logs (no FLW-36); sign-off's routing and drc
+       checks (runs/release_1_5.rst)
+   * - SO-15
+     - minor
+     - The wire round trip itself: a check that passes on every wire proves
+       nothing unless it fails on a bad one.
+     - ``scripts/wire_round_trip.tcl`` rebuilds every routed wire of a
+       database through the save and load of the pre-route. On release
+       1.4's main route it rebuilt 37,320 nets with 3,109 patches, all the
+       same; with ``BGS_PLANT=move`` (one patch shifted by one unit) and
+       ``BGS_PLANT=drop`` (one patch left out) it stopped with FLW-36 on
+       ``net168``. The old save changed 807 of the first 20,000 wires.
+     - ``scripts/wire_round_trip.tcl`` (runs/release_1_5.rst)
+   * - SO-16
+     - serious
+     - Release 1.3's route, brought back as the default, stopped in its
+       first antenna repair after the detailed route with DRT-0297
+       (``inst ANTENNA_1037 not found in db``): the repair's wrapper, which
+       renames earlier diodes for the pre-route's later sessions, renamed
+       diodes that the detailed router of the same session had already read.
+     - A session that routes more than once keeps the names
+       (``::antenna_repair_keep_names`` in ``flow/route_repair.tcl``).
+     - Release 1.5's first start (runs/release_1_5.rst)
 
