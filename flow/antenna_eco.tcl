@@ -81,9 +81,14 @@ if {[llength $over] == 0} {
   close $handle
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(BGS_ROUTE_THREADS) $extract_script >@ stdout 2>@ stderr
   read_spef $spef
-  set slews [sta::max_slew_violation_count]
-  set loads [sta::max_capacitance_violation_count]
-  puts "Antenna step round $round: $slews slew and $loads capacitance misses on the extracted wires"
+  # Count against the limits less the repair's margins, since this
+  # extraction reads lower than the sign-off's. Release 1.5's first build
+  # with the pre-route ended here with no miss at the limits and then failed
+  # the sign-off on 15 pins at ss (1.052 ns against 1 ns).
+  set slews [llength [pins_over_margin max_slew $::env(BGS_ECO_SLEW_MARGIN)]]
+  set loads [llength [pins_over_margin max_capacitance $::env(BGS_ECO_CAP_MARGIN)]]
+  puts "Antenna step round $round: $slews slew and $loads capacitance pins over the limits less the margins\
+    on the extracted wires ([sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] over the limits)"
   # End the step when nothing is left, or when the repair changed nothing in
   # an earlier round. A last detailed route with the clock nets free, tried
   # on release 1.4 to mend met3 shapes under the minimum area on their

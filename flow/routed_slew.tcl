@@ -100,6 +100,22 @@ proc routed_midpoint {net} {
   return ""
 }
 
+# Return the pins whose slew or load (check max_slew or max_capacitance) is
+# over the limit less the margin (%)
+proc pins_over_margin {check margin} {
+  utl::redirectStringBegin
+  report_check_types -$check -max_count 100000 -digits 4
+  set report [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]
+        && $value > $limit * (1 - $margin / 100.0)} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Buffer at the middle of its routed wire each signal net whose extracted
 # slew is still over the limit less the margin after repair_design, and
 # return the count. repair_design finds such a net on the extracted wires
@@ -112,15 +128,8 @@ proc buffer_routed_slews {margin} {
   foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [$net getName] 1
   }
-  utl::redirectStringBegin
-  report_check_types -max_slew -max_count 100000 -digits 4
-  set report [utl::redirectStringEnd]
   set nets {}
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]
-        || $slew <= $limit * (1 - $margin / 100.0)} {
-      continue
-    }
+  foreach pin [pins_over_margin max_slew $margin] {
     set slash [string last / $pin]
     set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
