@@ -118,9 +118,9 @@ proc pins_over_margin {check margin} {
 
 # Buffer at the middle of its routed wire each signal net whose extracted
 # slew is still over the limit less the margin after repair_design, and
-# return the count. repair_design finds such a net on the extracted wires
-# but sizes and buffers it on a Steiner tree of its pins, which can run
-# straight over a bank that the wire goes around. Release 1.4's
+# return the count of buffers. repair_design finds such a net on the
+# extracted wires but sizes and buffers it on a Steiner tree of its pins,
+# which can run straight over a bank that the wire goes around. Release 1.4's
 # u_prob/net9962 has 1,630 um of wire and a Steiner length of 514 um.
 proc buffer_routed_slews {margin} {
   set block [ord::get_db_block]
@@ -143,12 +143,14 @@ proc buffer_routed_slews {margin} {
     dict set nets [$net getName] $net
   }
   set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
   dict for {name net} $nets {
     set middle [routed_midpoint $net]
     if {$middle eq ""} {
       puts "Routed slew repair: no driver or load on the wire of $name"
       continue
     }
+    incr buffered
     lassign $middle x y length
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} $name]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -156,5 +158,5 @@ proc buffer_routed_slews {margin} {
     puts [format "Routed slew repair: %s, %.1f um routed to its farthest load, buffer at (%.1f, %.1f) um" \
       $name [expr {$length / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  return [dict size $nets]
+  return $buffered
 }
