@@ -174,8 +174,9 @@ specification, section Timing budget.
 
 The specification allows the ``clk`` tree an insertion delay of at most
 3.5 ns from the ``clk`` pin to every register and macro clock pin, judged at
-ss, and a tree skew of at most 0.7 ns at every corner. Release 1.3 measures,
-with extracted parasitics (scripts/check_clock.py, both modes alike):
+ss, and a tree skew of at most 0.7 ns at every corner. Release 1.5 measures,
+with extracted parasitics (scripts/check_clock.py, both modes alike, the
+same figures as release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -268,13 +269,13 @@ and ``clk`` flip-flops has a lockup latch there. ``scan_en`` holds every clock
 gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
 ``rst_n`` and ``presetn`` high while shifting to avoid resetting the chains.
 
-Open items at release 1.3
+Open items at release 1.5
 -------------------------
 
-Release 1.3 is the last release that the sign-off command passes, and the
-hand-off views of this repository describe it. The block does not meet two
-of its targets, each with its figure and cause in the repository's pending
-list:
+Release 1.5 passes the sign-off command and its release bars, and the
+hand-off views of this repository describe it. Its layout is release
+1.3's. The block does not meet two of its targets, each with its figure and
+cause in the repository's pending list:
 
 - The clock insertion delay at ss (table above), 0.149 ns over the limit.
   Release 1.2 measured 3.545 ns with the same tree design.
@@ -283,10 +284,10 @@ list:
   of one net, antenna diodes included (6,626 counts under the pin-access
   reading). Rules 2, 3 and 4 hold.
 
-Release 1.4 routes the clock nets above the gates first and cut rule 1 to
-37 counts on its main route, with an insertion delay of 3.594 ns at ss, but
-it does not pass the sign-off command (antennas, slews at ss and met3 area
-on the clock wires). Do not take its views.
+The route with the clock pre-route (``BGS_CLOCK_PREROUTE=1``) reads rule 1
+at zero and an insertion delay of 3.605 ns at ss, but its clean build fails
+the sign-off command on 15 slew pins at ss. Do not take its views until a
+clean build of it passes.
 
 The clock nets above the gates carry 192 antenna diodes (``diode_2``)
 beside their inputs. They load the tree like any other pin and are part of

@@ -356,3 +356,43 @@ not yet committed.
      - 328,377
      - release_1_4.rst
 
+   * - pre-route rounds with the met3 ring, on release 1.4's global routes
+     - working tree, the last round at ca38f24
+     - six pre-route rounds at six threads, no main route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - release_1_5.rst
+   * - release 1.5, start 1
+     - a6335aa
+     - detailed route; stopped with DRT-0297 in its first antenna repair
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - release_1_5.rst
+   * - release 1.5, clean checkout
+     - fcbf3c6
+     - GDS, sign-off (PASS, release bars pass)
+     - +0.578
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 328,137
+     - release_1_5.rst
+   * - pre-route build, clean checkout
+     - fcbf3c6 with ``BGS_CLOCK_PREROUTE=1``
+     - GDS, sign-off (FAIL: electrical)
+     - +0.607
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 328,483
+     - release_1_5.rst

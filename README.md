@@ -9,66 +9,67 @@ probability, removes the pile-up-shaped expected background from every bin
 and streams the row to the peak detector on a 128-bit valid/ready bus. It has
 eight 512x32 SRAM macros and is configured over APB3 on its own clock.
 
-![Routed layout of release 1.3](runs/route_release_1_3.png)
+![Routed layout of release 1.5](runs/route_release_1_5.png)
 
-The picture is the routed database of release 1.3 (macros blue, cell density
-grey, clock cells orange, pins red); runs/release_1_3.rst records that run.
+The picture is the routed database of release 1.5 (macros blue, cell density
+grey, clock cells orange, pins red); runs/release_1_5.rst records that run.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 builds the flow that routes the clock nets above the gates
-before all others (doc/plan.rst, Clocking). It came from eight starts at
-commits 1352269 to 20eaa46, not from one `make signoff`, because the route
-step's new sessions failed in ways that only the full design showed, each
-fixed before the next start (runs/release_1_4.rst). Its final state is the
-eighth start, whose antenna step is the flow's of commit 20eaa46. **Its
-sign-off verdict is SIGNOFF FAIL**: electrical (5 slew pins at ss,
-`u_prob/_1699_/A` at 1.208 ns against 1 ns), and routing and drc (22 met3
-shapes under the minimum area on the rebuilt clock wires). Setup (+0.524 ns
-at ss), hold (+0.094 ns at ff), clock pin slew, LVS and the rest pass. Release 1.3 stays the
-last release that signs off, and the table below keeps its figures.
-
-What release 1.4 showed:
-
-- Rule 1 fell from 6,626 to 37 counts (20 under the strict reading), all on
-  `clock_tree_0_1_0_0`, the one net that the pre-route left to the main
-  route because an input stayed over its antenna limit through six rounds.
-  The other 218 nets carry none.
-- No net over the antenna ratio, and the antenna step kept all 219 clock
-  wires as they were.
-- Clock insertion 3.608 ns at ss and tree skew 0.634 ns, against 3.649 and
-  0.671 ns on release 1.3. Release 1.2's 3.545 ns stays the best insertion.
-- The seventh start ended with a detailed route of every net free, which
-  mended most of the met3 area faults but rerouted every clock net above
-  the gates and raised rule 1 to 648. The flow no longer has it.
-
-## Release 1.3
-
-Release 1.3 is the flow of commit 274263c, built by `make signoff` from a
-clean checkout with an empty build folder and judged with the pending list
-of commit aea1b72, which changes no file that the build reads
-(runs/release_1_3.rst). The flow has changed since (release 1.4 above).
+Release 1.5 is the flow of commit fcbf3c6, built by `make signoff` from a
+clean checkout with an empty build folder (runs/release_1_5.rst). Its route
+step is release 1.3's, which is the flow's default again, and its layout
+and every figure that the sign-off command records are release 1.3's.
+Later commits change only run records, documents, and the route step with
+the clock pre-route, which `make route` leaves out unless
+`BGS_CLOCK_PREROUTE=1` is given.
 
 **The sign-off command's verdict is SIGNOFF PASS, and its release bars
-(`--release`) pass too, but the block does not meet its requirements.** The project's own checks, which cover the targets
-that the command does not measure, fail on two of them:
+(`--release`) pass too, but the block does not meet its requirements.** The
+project's own checks, which cover the targets that the command does not
+measure, fail on two of them:
 
 - Manufacturability rule 1: 6,626 counts under the pin-access reading
   (5,790 under the strict one) against zero. The detailed router joins
   neighbouring pins of a clock net above the gates on met1 and met2, the
-  antenna diodes beside the clock inputs among them. Routing those nets
-  first, which the flow now does, gave 37 counts on release 1.4's main
-  route (above).
+  antenna diodes beside the clock inputs among them.
 - Clock insertion: 3.649 ns at ss against 3.5 ns. The best figure is
   release 1.2's 3.545 ns, from the third of three tree designs, with a lower
-  bound of about 2.1 ns (runs/clock_tree.rst). Release 1.3 lost 0.1 ns of
-  it to the clock rule's move out of the global route and to the antenna
-  diodes (runs/clock_antennas.rst).
+  bound of about 2.1 ns (runs/clock_tree.rst).
 
 The requirements call the job done when the block signs off with all four
 rule checks at zero, so the block is not ready for hand-off as done. Both
-misses stand in signoff/pending with their figures and causes. Release 1.2
-(commit 2356d4f, runs/release_1_2.rst) is the release before it.
+misses stand in signoff/pending with their figures and causes.
+
+## The route with the clock pre-route
+
+`BGS_CLOCK_PREROUTE=1` routes the 219 clock nets above the gates in detail
+before all other nets and freezes them for the main route (doc/plan.rst,
+Route step). Built from the same clean checkout of fcbf3c6, it reads rule 1
+at zero under both readings, no net over the antenna ratio, no DRC or
+router fault, clock insertion 3.605 ns at ss and tree skew 0.634 ns. **The
+sign-off command fails that build** on 15 slew pins at ss (`wire12682/A` at
+1.052 ns against 1 ns), because its antenna step ended on a count against
+the bare limit on an extraction that reads lower than the sign-off's. The
+step now counts against the limit less its 15% margin (d59a444); a trial of
+that step on a copy of the build is in runs/release_1_5.rst. The pre-route
+route becomes the default once one clean `make signoff` of it passes.
+
+Release 1.4's three sign-off faults were found at their causes and fixed
+in the pre-route route (runs/release_1_5.rst):
+
+- met3 area on the rebuilt clock wires: the save of a frozen wire lost the
+  router's minimum-area patches. It now keeps them, and every freeze and
+  release compares the rebuilt wire code for code with the routed one and
+  stops the build on a difference (FLW-36, checked on planted faults by
+  `scripts/wire_round_trip.tcl`).
+- Slew after the antenna step: `repair_design` buffered on a Steiner tree
+  that runs over a bank the wire goes around. A net still over the limit
+  gets a buffer along its routed wire.
+- `clock_tap_buffer_59/A` over its antenna limit in the pre-route: an input
+  that a diode leaves over the limit is ringed with blocked met3 so that
+  the router joins it on met4 (met3 ratio 5,585 of 3,610 before, 48 of
+  2,774 after).
 
 Closed: the RTL, the testbench (9 runs, mutants and coverage), the proof
 that covers the one surviving mutant, equivalence of the final netlist to
@@ -79,16 +80,14 @@ clock pin slew at tt, scan shift through all eight chains, the four-state
 reset, the hand-off views and their own check, the router's checks, clock
 tree skew, and manufacturability rules 2, 3 and 4.
 
-Open: rule 1 and the clock insertion delay (above), and release 1.4's
-sign-off faults: the slew of `u_prob/_1699_/A` and four more pins at ss
-after the antenna step, met3 area on the rebuilt clock wires, and the
-antenna limit of `clock_tap_buffer_59/A` in the pre-route, which leaves
-rule 1 at 37.
+Open: rule 1 and the clock insertion delay on the release (above), and the
+slew at ss of the pre-route build, whose fix has not yet run in a clean
+build.
 
 ## Targets and results
 
-Figures of release 1.3 (commit 274263c's flow, runs/release_1_3.rst) unless
-the source says otherwise.
+Figures of release 1.5 (commit fcbf3c6, runs/release_1_5.rst), which are
+release 1.3's, unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -132,7 +131,7 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into build/ |
 | `make macros` | run-time SRAM views (antenna areas, no 0.04 ns slew limit) |
-| `make cts`, `make route`, `make final` | later flow stages, each from the saved database before it; the route stage runs the global route, the repairs and clock pre-route, the main detailed route and the antenna repair after it, each in sessions of its own, with the detailed router at eight threads whatever `NUM_CORES` is |
+| `make cts`, `make route`, `make final` | later flow stages, each from the saved database before it; the route stage runs the global route, then the repairs, the detailed route and its antenna repair in one session, with the detailed router at eight threads whatever `NUM_CORES` is; with `BGS_CLOCK_PREROUTE=1` it runs the clock pre-route, the main route and the antenna repair after it in sessions of their own |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, one SDC a mode and the rule report, in build/handoff/ |
 | `make proof` | SBY proof that a lane's `match_write_q` needs no reset, with a stuck copy that must fail, in build/proof/ |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
@@ -143,6 +142,7 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 | `scripts/power_workload.sh` | power at tt from the workload's activity, by unit |
 | `scripts/leaf_load.py`, `scripts/antenna_step.py` | the clock gates' routed against estimated leaf loads, and the antenna ratios of the clock nets above the gates on their global and detailed routes |
 | `scripts/clock_wire.py` | routed wire of each clock net above the gates, for one or more layouts side by side |
+| `scripts/wire_round_trip.tcl` | every routed wire of a database saved and rebuilt as the clock pre-route does, and compared (`BGS_PLANT=move` or `drop` plants a fault that must stop it) |
 | `scripts/pin_picture.py`, `scripts/pin_guides.py` | a picture of one pin with its guides and access points, and a listing of a net's guides and access points (runs/rule1_preroute.rst) |
 | `python3 model/check_bound.py` | the E_k bound sweep |
 | `python3 model/gen_cases.py --check` | regenerates tests/cases and compares |
