@@ -21,7 +21,7 @@ release 1.2. In both, the reviewer had the requirements and the changed plan
 only. SO-1 to SO-6 are the faults that release 1.2's sign-off run and the
 trials after it showed, with the fixes of release 1.3. SO-7 to SO-14 are
 those of the clock pre-route that release 1.4 puts into the flow, from its
-trial and from release 1.4's own build, and SO-15 and SO-16 those found while
+trial and from release 1.4's own build, and SO-15 to SO-17 those found while
 closing them for release 1.5. They come from those runs and trials, not
 from a separate review.
 
@@ -688,4 +688,15 @@ see the case covered.
      - A session that routes more than once keeps the names
        (``::antenna_repair_keep_names`` in ``flow/route_repair.tcl``).
      - Release 1.5's first start (runs/release_1_5.rst)
+   * - SO-17
+     - serious
+     - The clean build with the pre-route failed the sign-off on 15 slew pins
+       at ss (``wire12682/A`` at 1.052 ns against 1 ns), none over the
+       limit on the antenna step's own extraction, which reads lower than
+       the sign-off's. The step ended on its count against the bare limit,
+       while its repair works to the limit less a 15% margin.
+     - The step ends only when no pin is over its limit less the margin. On
+       the same round's database and SPEF that count is the sign-off's 15
+       slew pins and one bank output.
+     - Antenna round logs; sign-off's electrical check (runs/release_1_5.rst)
 

@@ -836,7 +836,9 @@ router keeps its model of the design from one call to the next in a session
      - the clock nets frozen again, then one change a round with one
        detailed route: buffers at bank inputs, diodes and jumpers on the
        signal nets over the ratio, and once none is over, slews and loads
-       repaired on a SPEF extracted in a session of its own. A round that the
+       repaired on a SPEF extracted in a session of its own, until no pin
+       is over its limit less the repair's 15% margin, since this
+       extraction reads lower than the sign-off's. A round that the
        router stops with DRT-1231 on a pin starts again with that pin's net
        routed from scratch.
      - ``5_2_route.odb``; then fill cells and ``5_route.odb``, and the rule
