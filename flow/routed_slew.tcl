@@ -29,11 +29,37 @@ proc routed_midpoint {net} {
     }
   }
 
-  # Map each pin to the nearest point of the wire
-  set source ""
-  set loads {}
+  # Join points within 1.5 um, since the router can join two pieces of a
+  # net through a pin's own shape rather than at a shared point
+  set points [dict keys $edges]
+  set join_length [expr {round(1.5 * [[$net getBlock] getDbUnitsPerMicron])}]
+  for {set first 0} {$first < [llength $points]} {incr first} {
+    lassign [lindex $points $first] x0 y0
+    for {set second [expr {$first + 1}]} {$second < [llength $points]} {incr second} {
+      lassign [lindex $points $second] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$length <= $join_length} {
+        dict lappend edges [lindex $points $first] [list [lindex $points $second] $length]
+        dict lappend edges [lindex $points $second] [list [lindex $points $first] $length]
+      }
+    }
+  }
+
+  # Map each pin to the nearest point of the wire. An input port drives
+  # the nets that no cell drives.
+  set pins {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
+    lappend pins [expr {[$iterm isOutputSignal] ? "driver" : "load"}] $x $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [expr {[$bterm getIoType] eq "INPUT" ? "driver" : "load"}] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set source ""
+  set loads {}
+  foreach {kind x y} $pins {
     set nearest ""
     set best ""
     foreach point [dict keys $edges] {
@@ -43,7 +69,7 @@ proc routed_midpoint {net} {
         set nearest $point
       }
     }
-    if {[$iterm isOutputSignal]} {
+    if {$kind eq "driver"} {
       set source $nearest
     } else {
       lappend loads $nearest
@@ -132,7 +158,7 @@ proc buffer_routed_slews {margin} {
   foreach pin [pins_over_margin max_slew $margin] {
     set slash [string last / $pin]
     set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    if {$inst eq "NULL"} {
       continue
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
