@@ -117,16 +117,11 @@ proc electrical_repair {} {
   repair_design -slew_margin $::env(BGS_ECO_SLEW_MARGIN) -cap_margin $::env(BGS_ECO_CAP_MARGIN) -verbose
   puts "Electrical repair: [buffer_routed_slews $::env(BGS_ECO_SLEW_MARGIN)] nets buffered along their routed wires"
 
-  # Buffer each bank output that is still over its load limit just outside
-  # the bank, since the repair leaves nets that a macro drives alone
-  utl::redirectStringBegin
-  report_check_types -max_capacitance -violators
-  set text [utl::redirectStringEnd]
+  # Buffer each bank output that is still over its load limit less the
+  # margin just outside the bank, since the repair leaves nets that a macro
+  # drives alone
   set buffers {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      continue
-    }
+  foreach pin [pins_over_margin max_capacitance $::env(BGS_ECO_CAP_MARGIN)] {
     set slash [string last / $pin]
     set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
