@@ -697,6 +697,9 @@ see the case covered.
        while its repair works to the limit less a 15% margin.
      - The step ends only when no pin is over its limit less the margin. On
        the same round's database and SPEF that count is the sign-off's 15
-       slew pins and one bank output.
-     - Antenna round logs; sign-off's electrical check (runs/release_1_5.rst)
+       slew pins and one bank output. The routed slew repair also joins wire
+       points that meet through a pin's shape and buffers nets into a
+       macro, and a bank output is buffered against the margin.
+     - Antenna round logs; sign-off's electrical check on the pre-route
+       trial, which passed (runs/release_1_5.rst)
 

@@ -396,3 +396,13 @@ not yet committed.
      - 0
      - 328,483
      - release_1_5.rst
+   * - pre-route trial, antenna step from start 3's last round
+     - d59a444, ``flow/routed_slew.tcl`` of 808c31d from round 8
+     - GDS, sign-off (FAIL: record only)
+     - +0.607
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 328,528
+     - release_1_5.rst

@@ -41,11 +41,12 @@ How the builds ran
      - SIGNOFF FAIL on electrical (15 slew pins at ss); rule 1 at zero,
        antennas none, routing and DRC clean
    * - 4 (pre-route trial)
-     - d59a444
-     - the antenna step's rounds from start 3's last antenna round, then
-       ``final``, ``handoff`` and ``signoff_checks`` on a copy of start 3's
-       build
-     - see section Pre-route build
+     - d59a444, then ``flow/routed_slew.tcl`` of 808c31d from round 8
+     - antenna rounds 6 to 10 on a copy of start 3's build from its last
+       antenna round, then fill, ``final``, ``handoff`` and
+       ``signoff_checks``
+     - every design check passes; the command's verdict is SIGNOFF FAIL on
+       its record check alone (section Pre-route trial)
 
 Synthesis, floorplan, placement and the clock tree ran once in each of
 starts 2 and 3, and ``3_place.odb`` and ``4_cts.odb`` came out byte for byte
@@ -135,6 +136,49 @@ database and SPEF with the margin, the count is exactly the sign-off's 15
 slew pins, and one bank output over its load limit less the margin. The
 step now ends only when no pin is over the limit less the margin
 (d59a444).
+
+Pre-route trial
+---------------
+
+Start 4 ran the antenna step with the new end test on a copy of start 3's
+build, from the state after start 3's last antenna round. Round 6 counted
+the sign-off's 15 slew pins and the bank output ``u_map/g_bank[0]``
+``dout1[31]`` against the limits less the margins, and buffered
+``u_prob/net11844`` along its wire. Round 7 left three slew pins, on two
+nets that the routed slew repair did not buffer: ``net12674`` is joined to
+two of its loads only through a pin's shape, so the walk along its wire did
+not reach them, and the other ends at a bank input, which the repair
+skipped. Both were fixed (808c31d) and the step went on from round 8 with
+the new ``flow/routed_slew.tcl``::
+
+   Antenna step round 8: 3 slew and 1 capacitance pins over the limits less the margins on the extracted wires (0 and 0 over the limits)
+   Routed slew repair: g_lane\[3\].u_lane/u_bank/net12726, 1600.0 um routed to its farthest load, buffer at (2920.8, 1540.9) um
+   Routed slew repair: net12674, 1712.0 um routed to its farthest load, buffer at (716.9, 609.4) um
+   Antenna step round 9: 0 slew and 1 capacitance pins over the limits less the margins on the extracted wires (0 and 0 over the limits)
+
+Round 9 left the bank output over its load limit less the margin, because
+the bank output buffer of this run still waited for a miss of the bare
+limit (it buffers against the margin since 37e66ea), and round 10 ended the
+step. The sign-off command on the finished layout::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   FAIL  record       20 of 21 items passed
+         fail excepted_endpoints: 4304, recorded as 4262 (within 0.02)
+   SIGNOFF FAIL bgs (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The run had no ``--record``, so the record check compared its figures with
+release 1.5's in ``runs/signoff.csv``. The pre-route builds time 4,304
+endpoints under an exception against release 1.5's 4,262 (starts 3 and 4
+alike), and 20,623 endpoints in all against 20,602. Every other check
+passes, and the project's checks give rule 1 at zero under both readings
+and an insertion delay of 3.605 ns at ss. This is a trial on a resumed
+build, not a release: the pre-route route needs one clean ``make signoff``
+with ``--record`` at a commit with these fixes.
 
 Release 1.4's three faults
 --------------------------
@@ -284,17 +328,21 @@ Before and after
      - Release 1.4, start 8
      - Release 1.5 (start 2)
      - Pre-route build (start 3)
+     - Pre-route trial (start 4)
    * - Sign-off verdict
      - SIGNOFF PASS
      - FAIL (electrical, routing, drc)
      - SIGNOFF PASS, release bars pass
      - FAIL (electrical)
+     - FAIL (record only)
    * - Rule 1, pin-access and strict readings
      - 6,626 and 5,790
      - 37 and 20 (``clock_tree_0_1_0_0``)
      - 6,626 and 5,790
      - 0 and 0
+     - 0 and 0
    * - Nets over the antenna ratio
+     - 0
      - 0
      - 0
      - 0
@@ -304,51 +352,61 @@ Before and after
      - 22
      - 0
      - 0
+     - 0
    * - Slew misses at ss (both modes)
      - 0
      - 5 pins (1.208 ns)
      - 0
      - 15 pins (1.052 ns)
+     - 0
    * - Clock insertion at ss, tt, ff (late derate)
      - 3.649, 2.077, 1.399 ns
      - 3.608, 2.059, 1.389 ns
      - 3.649, 2.077, 1.399 ns
+     - 3.605, 2.060, 1.387 ns
      - 3.605, 2.060, 1.387 ns
    * - Tree skew at ss, tt, ff
      - 0.671, 0.384, 0.253 ns
      - 0.634, 0.359, 0.231 ns
      - 0.671, 0.384, 0.253 ns
      - 0.634, 0.363, 0.231 ns
+     - 0.637, 0.365, 0.232 ns
    * - Setup, func, at ss, tt, ff
      - +0.578, +3.364, +4.269 ns
      - +0.524, +3.349, +4.258 ns
      - +0.578, +3.364, +4.269 ns
+     - +0.607, +3.356, +4.256 ns
      - +0.607, +3.356, +4.256 ns
    * - Setup, shift, at ss, tt, ff
      - +5.147, +9.067, +10.631 ns
      - +4.837, +8.890, +10.524 ns
      - +5.147, +9.067, +10.631 ns
      - +4.843, +8.902, +10.530 ns
+     - +4.843, +8.902, +10.530 ns
    * - Hold, func, at ss, tt, ff
      - +0.480, +0.200, +0.098 ns
      - +0.526, +0.208, +0.098 ns
      - +0.480, +0.200, +0.098 ns
+     - +0.510, +0.202, +0.097 ns
      - +0.510, +0.202, +0.097 ns
    * - Hold, shift, at ss, tt, ff
      - +0.480, +0.200, +0.098 ns
      - +0.311, +0.167, +0.094 ns
      - +0.480, +0.200, +0.098 ns
      - +0.311, +0.166, +0.092 ns
+     - +0.311, +0.166, +0.092 ns
    * - Worst register clock pin slew at tt
      - 121.3 ps
      - 121.7 ps
      - 121.3 ps
+     - 127.1 ps
      - 127.1 ps
    * - Cell area, wire length (sign-off figures)
      - 328,137 um2, 2.073 m
      - 328,377 um2, 2.099 m
      - 328,137 um2, 2.073 m
      - 328,483 um2, 2.094 m
+     - 328,528 um2, 2.094 m
 
 Pictures
 --------
@@ -364,7 +422,9 @@ What was not run
 ----------------
 
 - A clean ``make signoff`` of the pre-route route with the step's new end
-  test (d59a444). Start 4 ran that step only on a copy of start 3's build.
+  test and the routed slew repair's fixes (d59a444, 808c31d, 37e66ea).
+  Start 4 ran that step only on a copy of start 3's build, and the bank
+  output's buffer against the margin (37e66ea) has not run.
 - The routed slew repair was judged on start 3, where it buffered five
   nets in round 4, and on release 1.4's round 9 database in a session of
   its own. Its buffers rest on the router taking the new nets along the old

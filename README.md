@@ -51,9 +51,13 @@ router fault, clock insertion 3.605 ns at ss and tree skew 0.634 ns. **The
 sign-off command fails that build** on 15 slew pins at ss (`wire12682/A` at
 1.052 ns against 1 ns), because its antenna step ended on a count against
 the bare limit on an extraction that reads lower than the sign-off's. The
-step now counts against the limit less its 15% margin (d59a444); a trial of
-that step on a copy of the build is in runs/release_1_5.rst. The pre-route
-route becomes the default once one clean `make signoff` of it passes.
+step now counts against the limit less its 15% margin, and buffers along
+the routed wire every net still over it (d59a444, 808c31d, 37e66ea). Rerun
+on a copy of that build from its last antenna round, the step closed every
+slew, and the command passed every design check of the finished layout,
+failing only its comparison with the figures recorded for release 1.5
+(runs/release_1_5.rst). That is a trial, not a release: the pre-route route
+becomes the default once one clean `make signoff` of it passes.
 
 Release 1.4's three sign-off faults were found at their causes and fixed
 in the pre-route route (runs/release_1_5.rst):
@@ -80,9 +84,9 @@ clock pin slew at tt, scan shift through all eight chains, the four-state
 reset, the hand-off views and their own check, the router's checks, clock
 tree skew, and manufacturability rules 2, 3 and 4.
 
-Open: rule 1 and the clock insertion delay on the release (above), and the
-slew at ss of the pre-route build, whose fix has not yet run in a clean
-build.
+Open: rule 1 and the clock insertion delay on the release (above), and a
+clean `make signoff` of the route with the clock pre-route at a commit with
+its fixes.
 
 ## Targets and results
 
