@@ -51,11 +51,11 @@ How the builds ran
 Synthesis, floorplan, placement and the clock tree ran once in each of
 starts 2 and 3, and ``3_place.odb`` and ``4_cts.odb`` came out byte for byte
 the same as release 1.4's. Start 2 took 117 minutes from the clean checkout
-to the end of ``make signoff``: 16 minutes to the global route, 70 for the
-route step, 2 for the finished layout and 29 for the hand-off and the
-checks. Start 3 took 16 minutes to the global route, 16 for two pre-route
-rounds, 36 for the main route, 42 for six antenna rounds, and 27 for the
-finished layout, the hand-off and the checks. The two builds ran side by
+to the end of ``make signoff``: 15 minutes to the global route, 70 for the
+route step, 3 for the finished layout and 29 for the hand-off and the
+checks. Start 3 took 140 minutes: 15 to the global route, 16 for two
+pre-route rounds, 36 for the main route, 42 for six antenna rounds, and 31
+for the finished layout, the hand-off and the checks. The two builds ran side by
 side with eight threads each.
 
 Release 1.5's verdict
