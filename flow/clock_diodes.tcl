@@ -58,13 +58,14 @@ proc clock_tree_diodes {} {
   puts "Clock diodes: $count tree and tap inputs"
 }
 
-# Worst ratio on met3 and met4, as a share of the limit, of each input pin
-# of a net on its present routes
-proc clock_pin_ratios {net} {
+# Side-area ratios and limits on met3 and met4 of each input pin of a net
+# on its present routes, as a dictionary of pin to layer to a list of
+# {ratio limit} pairs in the order of the report
+proc clock_pin_antenna {net} {
   utl::redirectStringBegin
   check_antennas -net [$net getName] -verbose
   set report [utl::redirectStringEnd]
-  set shares {}
+  set pins {}
   set pin ""
   set layer ""
   set ratio ""
@@ -73,10 +74,30 @@ proc clock_pin_ratios {net} {
     } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
     } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \(Side area\)} $line -> required]
-              && $layer in {met3 met4} && $required > 0} {
-      set share [expr {$ratio / $required}]
-      if {![dict exists $shares $pin] || [dict get $shares $pin] < $share} {
-        dict set shares $pin $share
+              && $layer in {met3 met4}} {
+      dict update pins $pin layers {
+        dict lappend layers $layer [list $ratio $required]
+      }
+    }
+  }
+  return $pins
+}
+
+# Worst ratio on met3 and met4, as a share of the limit, of each input pin
+# of a net
+proc clock_pin_ratios {net} {
+  set shares {}
+  dict for {pin layers} [clock_pin_antenna $net] {
+    dict for {layer pairs} $layers {
+      foreach pair $pairs {
+        lassign $pair ratio required
+        if {$required <= 0} {
+          continue
+        }
+        set share [expr {$ratio / $required}]
+        if {![dict exists $shares $pin] || [dict get $shares $pin] < $share} {
+          dict set shares $pin $share
+        }
       }
     }
   }
@@ -84,22 +105,13 @@ proc clock_pin_ratios {net} {
 }
 
 # Side-area ratio and limit of one input on met3 and met4, as a dictionary
-# of layer to ratio and limit
+# of layer to ratio and limit, the last the report gives for each layer
 proc clock_pin_layers {net pin} {
-  utl::redirectStringBegin
-  check_antennas -net [$net getName] -verbose
-  set report [utl::redirectStringEnd]
   set layers {}
-  set current ""
-  set layer ""
-  set ratio ""
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> current]} {
-    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
-    } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
-    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \(Side area\)} $line -> required]
-              && $current eq $pin && $layer in {met3 met4}} {
-      dict set layers $layer [list $ratio $required]
+  set pins [clock_pin_antenna $net]
+  if {[dict exists $pins $pin]} {
+    dict for {layer pairs} [dict get $pins $pin] {
+      dict set layers $layer [lindex $pairs end]
     }
   }
   return $layers
