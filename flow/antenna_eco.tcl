@@ -70,21 +70,30 @@ puts "Antenna step round $round: [llength $over] nets over the ratio, [llength $
 set electrical 0
 if {[llength $over] == 0} {
   # Extract in a session of its own, since the extraction rewrites the
-  # wires it reads (SHORT and pin codes), and read its SPEF here
+  # wires it reads (SHORT and pin codes), and read its SPEF here. The kit's
+  # max rules and resistance per cut give the sign-off's reading at ss.
+  # The platform's rules read a third less resistance, and its setRC.tcl,
+  # which load_design sources, leaves its via figures in kilohm on the
+  # cut layers, so that vias came out a thousand times too small
+  # (runs/release_1_6.rst).
   set spef $results/5_2_eco_$round.spef
   set extract_script $results/5_2_eco_extract.tcl
   set handle [open $extract_script w]
   puts $handle "source \$::env(SCRIPTS_DIR)/load.tcl"
   puts $handle "load_design 5_2_route.odb 5_1_grt.sdc"
-  puts $handle "extract_parasitics -ext_model_file \$::env(RCX_RULES)"
+  puts $handle "dict for {layer ohms} {$::env(BGS_CUT_RESISTANCES)} {"
+  puts $handle "  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms"
+  puts $handle "}"
+  puts $handle "define_process_corner -ext_model_index 0 max"
+  puts $handle "extract_parasitics -ext_model_file $::env(BGS_RCX_RULES_MAX)"
   puts $handle "write_spef $spef"
   close $handle
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(BGS_ROUTE_THREADS) $extract_script >@ stdout 2>@ stderr
   read_spef $spef
-  # Count against the limits less the repair's margins, since this
-  # extraction reads lower than the sign-off's. Release 1.5's first build
-  # with the pre-route ended here with no miss at the limits and then failed
-  # the sign-off on 15 pins at ss (1.052 ns against 1 ns).
+  # Count against the limits less the repair's margins. Release 1.5's first
+  # build with the pre-route ended here with no miss at the limits on the
+  # platform's extraction and then failed the sign-off on 15 pins at ss
+  # (1.052 ns against 1 ns).
   set slews [llength [pins_over_margin max_slew $::env(BGS_ECO_SLEW_MARGIN)]]
   set loads [llength [pins_over_margin max_capacitance $::env(BGS_ECO_CAP_MARGIN)]]
   puts "Antenna step round $round: $slews slew and $loads capacitance pins over the limits less the margins\

@@ -132,13 +132,15 @@ export BGS_ROUTE_THREADS = 8
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # Route step
-# BGS_CLOCK_PREROUTE = 0 (the default) builds release 1.3's route: the
+# BGS_CLOCK_PREROUTE = 1 (the default) builds the route with the clock
+# pre-route: the clock nets above the gates are routed and frozen before
+# the main route, and the signal nets' antenna, slew and load repairs run
+# after it in rounds (runs/release_1_4.rst, runs/release_1_6.rst).
+# BGS_CLOCK_PREROUTE = 0 builds release 1.3's route, the fallback: the
 # repairs on the global routes before the main route (flow/route_repair.tcl),
 # the flow's antenna repair after it in the same session, and a buffer beside
 # each bank input still over the ratio (flow/bank_input_route.tcl).
-# BGS_CLOCK_PREROUTE = 1 builds release 1.4's route with the clock pre-route
-# (runs/release_1_4.rst, runs/release_1_5.rst), which has not signed off.
-export BGS_CLOCK_PREROUTE ?= 0
+export BGS_CLOCK_PREROUTE ?= 1
 ifeq ($(BGS_CLOCK_PREROUTE),1)
 # The frozen clock nets get their wires back after the main route
 # (flow/clock_release.tcl). The flow's antenna repair after detailed routing
@@ -159,11 +161,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 endif
 export BGS_ECO_ROUNDS = 14
 export BGS_ECO_RETRIES = 8
-# Margins (%) of the slew and load repair on the antenna step's extraction,
-# for the step to the sign-off's extraction (1.627 against 1.522 ns at the
-# worst pin of release 1.4's first sign-off)
+# Margins (%) of the slew and load repair on the antenna step's extraction.
+# They were set for the platform's extraction, which read 1.522 ns where the
+# sign-off read 1.627 at the worst pin of release 1.4's first sign-off, and
+# are kept with the kit's, which reads as the sign-off's does.
 export BGS_ECO_SLEW_MARGIN = 15
 export BGS_ECO_CAP_MARGIN = 15
+# The kit's extraction rules at ss and its resistance per cut (ohm)
+export BGS_RCX_RULES_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export BGS_CUT_RESISTANCES = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # Finishing
 # The fill rules and the stream setup are run-time copies made by the
