@@ -2,7 +2,7 @@
 
 NUM_GENERATORS ?= 2
 NUM_CORES ?= 6
-BGS_CLOCK_PREROUTE ?= 0
+BGS_CLOCK_PREROUTE ?= 1
 WORK_HOME ?= build
 FLOW_VARIANT ?= $(if $(filter 2,$(NUM_GENERATORS)),base,gen$(NUM_GENERATORS))
 PYTHON ?= python3
@@ -75,14 +75,14 @@ cts:
 	BGS_CTS_ODB=$(RESULTS)/4_cts.odb BGS_MACRO_LIB=$(WORK_HOME)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
 		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/shift_hold.tcl
 
-# The route step. By default it is release 1.3's: the global route, then
-# the repairs, the main detailed route and the antenna repair rounds in one
-# session. With BGS_CLOCK_PREROUTE=1 it runs in sessions: the global route,
-# the repairs and clock pre-route in rounds (route_prepare), then the main
-# detailed route (route_main) and the antenna repair after it in rounds
-# (route_antennas, which starts again from the saved main route). The
-# detailed router then runs once a session, and the rule check compares the
-# main route with the repaired one.
+# The route step. By default (BGS_CLOCK_PREROUTE=1) it runs in sessions:
+# the global route, the repairs and clock pre-route in rounds
+# (route_prepare), then the main detailed route (route_main) and the antenna,
+# slew and load repair after it in rounds (route_antennas, which starts
+# again from the saved main route). The detailed router then runs once a
+# session, and the rule check compares the main route with the repaired one.
+# BGS_CLOCK_PREROUTE=0 builds release 1.3's route in one session: the global
+# route, the repairs, the main detailed route and the antenna repair rounds.
 route:
 ifeq ($(BGS_CLOCK_PREROUTE),1)
 	$(MAKE) route_prepare
