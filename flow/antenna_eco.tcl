@@ -89,6 +89,11 @@ if {[llength $over] == 0} {
   puts $handle "write_spef $spef"
   close $handle
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(BGS_ROUTE_THREADS) $extract_script >@ stdout 2>@ stderr
+  # Estimate every net first, so that the repair sizes the buffers that it
+  # adds for their wire. The SPEF holds no new net, and with it alone the
+  # repair put a clkbuf_1 on 0.131 pF of wire (load_slew13197, 2.39 ns in a
+  # trial of release 1.6).
+  estimate_parasitics -placement
   read_spef $spef
   # Count against the limits less the repair's margins. Release 1.5's first
   # build with the pre-route ended here with no miss at the limits on the
