@@ -763,40 +763,10 @@ ended in a heap underflow (runs/clock_antennas.rst).
 Route step
 ~~~~~~~~~~
 
-``make route`` builds release 1.3's route by default, in two sessions:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Session
-     - Reads
-     - Does
-     - Writes
-   * - Global route (ORFS ``global_route.tcl``)
-     - ``4_cts.odb``
-     - long nets buffered, clock nets above the gates on met3 and met4
-     - ``5_1_grt.odb``
-   * - Main route (ORFS ``detail_route.tcl``)
-     - ``5_1_grt.odb``
-     - ``flow/route_repair.tcl``: antennas, slews, loads and hold on the
-       global routes, clock diodes and the double-spacing rule. Then the
-       detailed route, up to five rounds of the flow's antenna repair, each
-       followed by a detailed route of the repaired nets, and a ``buf_2``
-       beside each bank input still over the ratio
-       (``flow/bank_input_route.tcl``)
-     - ``5_2_route.odb``, then ``5_route.odb`` with fill cells
-
-Routed with the other nets, the detailed router joins neighbouring clock
-pins of one net on met1 and met2, because it keeps to the global route's
-guides only by routing cell, not by layer (runs/rule1_trials.rst). This
-route therefore leaves rule 1 at 6,626 counts on nine nets
-(runs/release_1_3.rst), which stays on the pending list.
-
-With ``BGS_CLOCK_PREROUTE=1`` the step routes the nets above the gates in
-detail before all others, in sessions of their own, since the detailed
-router keeps its model of the design from one call to the next in a session
-(runs/rule1_preroute.rst). This route has not yet signed off
-(runs/release_1_5.rst).
+``make route`` routes the 219 clock nets above the gates in detail before
+all other nets and freezes them for the main route. It runs in sessions of
+their own, since the detailed router keeps its model of the design from one
+call to the next in a session (runs/rule1_preroute.rst):
 
 .. list-table::
    :header-rows: 1
@@ -807,7 +777,7 @@ router keeps its model of the design from one call to the next in a session
      - Writes
    * - Global route (ORFS ``global_route.tcl``)
      - ``4_cts.odb``
-     - as above
+     - long nets buffered, clock nets above the gates on met3 and met4
      - ``5_1_grt.odb``, copied to ``5_1_grt_global.odb``
    * - Pre-route round 1 (``flow/clock_preroute_step.tcl``)
      - ``5_1_grt_global.odb``
@@ -836,13 +806,45 @@ router keeps its model of the design from one call to the next in a session
      - the clock nets frozen again, then one change a round with one
        detailed route: buffers at bank inputs, diodes and jumpers on the
        signal nets over the ratio, and once none is over, slews and loads
-       repaired on a SPEF extracted in a session of its own, until no pin
-       is over its limit less the repair's 15% margin, since this
-       extraction reads lower than the sign-off's. A round that the
-       router stops with DRT-1231 on a pin starts again with that pin's net
-       routed from scratch.
+       repaired on a SPEF extracted in a session of its own with the kit's
+       max rules and resistance per cut, as the sign-off extracts at ss,
+       until no pin is over its limit less the repair's 15% margin. Every
+       net is estimated from its placement before the SPEF is read, so the
+       nets that the repair makes have a wire load. A round
+       that the router stops with DRT-1231 on a pin starts again with that
+       pin's net routed from scratch.
      - ``5_2_route.odb``; then fill cells and ``5_route.odb``, and the rule
        check on ``5_2_route_main.odb`` and ``5_2_route.odb``
+
+With ``BGS_CLOCK_PREROUTE=0`` the step builds release 1.3's route instead,
+which is kept as the fallback, in two sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reads
+     - Does
+     - Writes
+   * - Global route (ORFS ``global_route.tcl``)
+     - ``4_cts.odb``
+     - long nets buffered, clock nets above the gates on met3 and met4
+     - ``5_1_grt.odb``
+   * - Main route (ORFS ``detail_route.tcl``)
+     - ``5_1_grt.odb``
+     - ``flow/route_repair.tcl``: antennas, slews, loads and hold on the
+       global routes, clock diodes and the double-spacing rule. Then the
+       detailed route, up to five rounds of the flow's antenna repair, each
+       followed by a detailed route of the repaired nets, and a ``buf_2``
+       beside each bank input still over the ratio
+       (``flow/bank_input_route.tcl``)
+     - ``5_2_route.odb``, then ``5_route.odb`` with fill cells
+
+Routed with the other nets, the detailed router joins neighbouring clock
+pins of one net on met1 and met2, because it keeps to the global route's
+guides only by routing cell, not by layer (runs/rule1_trials.rst). This
+route therefore leaves rule 1 at 6,626 counts (runs/release_1_3.rst,
+runs/release_1_5.rst).
 
 A net that comes out clean in a pre-route round is frozen as special wiring,
 widened on met3 and met4 by the rule's extra spacing, since the router keeps
