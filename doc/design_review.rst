@@ -21,9 +21,10 @@ release 1.2. In both, the reviewer had the requirements and the changed plan
 only. SO-1 to SO-6 are the faults that release 1.2's sign-off run and the
 trials after it showed, with the fixes of release 1.3. SO-7 to SO-14 are
 those of the clock pre-route that release 1.4 puts into the flow, from its
-trial and from release 1.4's own build, and SO-15 to SO-17 those found while
-closing them for release 1.5. They come from those runs and trials, not
-from a separate review.
+trial and from release 1.4's own build, SO-15 to SO-17 those found while
+closing them for release 1.5, and SO-18 to SO-20 those found while making
+the pre-route the default for release 1.6. They come from those runs and
+trials, not from a separate review.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -702,4 +703,42 @@ see the case covered.
        macro, and a bank output is buffered against the margin.
      - Antenna round logs; sign-off's electrical check on the pre-route
        trial, which passed (runs/release_1_5.rst)
-
+   * - SO-18
+     - serious
+     - The antenna step's extraction read ``u_prob/net9962`` at 967 ohm and
+       0.1215 pF where the sign-off reads 1,419 ohm and 0.1319 pF on the
+       same database, so the step saw none of the 15 slew pins that failed
+       the sign-off. The platform's rules read a quarter less resistance,
+       and its ``setRC.tcl`` leaves its via figures in kilohm on the cut
+       layers, which made every via a thousand times too small.
+     - The step extracts with the kit's max rules and resistance per cut
+       (e679daf). On release 1.5's pre-route layout its SPEF holds the
+       sign-off's nets with the same capacitance each, and the same
+       resistance on ``u_prob/net9962``.
+     - Round 6 of trial 6, which counts the sign-off's 15 pins on that
+       layout; sign-off's electrical check on release 1.6
+       (runs/release_1_6.rst)
+   * - SO-19
+     - serious
+     - With the SPEF as the session's only parasitics, ``repair_design``
+       sized the buffers that it added for no wire: ``load_slew13197``, a
+       ``clkbuf_1`` on 0.131 pF, left ``place11334/A`` at 2.39 ns, and two
+       rounds left the same net over its limits.
+     - Every net is estimated from its placement before the SPEF is read,
+       so that a new net has a wire load (1e992a9). On the same database
+       the repair then adds a ``buf_16``.
+     - Trial 6, whose step ended one round after its repair, and release
+       1.6's round 8 (runs/release_1_6.rst)
+   * - SO-20
+     - minor
+     - The pre-route builds time 21 more endpoints than release 1.5, and 42
+       more under an exception, from the same netlist and placement, so an
+       exception could have come to reach paths that its reason does not
+       cover.
+     - None needed. The 21 are antenna diode pins on reset and clock gate
+       enable nets, which only the shift mode's ``set_max_delay`` on the
+       reset ports times; the other endpoints are the same pins in both
+       routes, and each diode's net carries pins that the same two
+       exceptions already cover.
+     - Sign-off timing audits of release 1.5 and release 1.6, compared pin
+       by pin (runs/release_1_6.rst)

@@ -174,9 +174,8 @@ specification, section Timing budget.
 
 The specification allows the ``clk`` tree an insertion delay of at most
 3.5 ns from the ``clk`` pin to every register and macro clock pin, judged at
-ss, and a tree skew of at most 0.7 ns at every corner. Release 1.5 measures,
-with extracted parasitics (scripts/check_clock.py, both modes alike, the
-same figures as release 1.3):
+ss, and a tree skew of at most 0.7 ns at every corner. Release 1.6 measures,
+with extracted parasitics (scripts/check_clock.py, both modes alike):
 
 .. list-table::
    :header-rows: 1
@@ -186,82 +185,18 @@ same figures as release 1.3):
      - Tree skew, no derate
      - Skew with derates less CRPR (for information)
    * - ``ss_100C_1v60``
-     - 3.649 ns (over the limit)
-     - 0.671 ns
-     - 0.888 ns
+     - 3.605 ns (over the limit)
+     - 0.634 ns
+     - 0.849 ns
    * - ``tt_025C_1v80``
-     - 2.077 ns
-     - 0.384 ns
-     - 0.496 ns
+     - 2.060 ns
+     - 0.363 ns
+     - 0.485 ns
    * - ``ff_n40C_1v95``
-     - 1.399 ns
-     - 0.253 ns
-     - 0.327 ns
+     - 1.387 ns
+     - 0.231 ns
+     - 0.313 ns
 
-The mean arrival at the registers of each corner is in the header of its
-Liberty view. Your chip clock tree must balance this insertion delay against
-the registers of the readout and the peak detector, so that the budgets
-above hold at the block's registers. The block
-is timed with an uncertainty of 0.4 ns for setup and 50 ps for hold, and hold
-is also checked at the fast corner.
-
-Programming
------------
-
-The block is configured over APB3 on ``pclk``, at the offsets and with the
-fields given in the Gelnhausen-BGS interface, section Registers. An access
-takes about six ``pclk`` cycles, since it is passed into the core clock
-domain and back. After both resets are released, program the block in this
-order:
-
-1. Read ``ID`` and check 0x4247 in bits 31:16 and the generator count in
-   bits 7:0.
-2. Poll ``STATUS`` until ``CLEAR_DONE`` is 1. The block writes zero into its
-   eight SRAMs in the 512 cycles after ``rst_n``, and accepts no event
-   before that.
-3. Write ``RECIP`` with 1 / (9 x shots x out-of-gate bins) as an unsigned
-   fraction with 32 fraction bits (specification, section Per-bin
-   probability).
-4. Write ``SHOTS`` with the shot count N of the expected background.
-5. Write 1 to ``CTRL.ENABLE``. ``ev_ready`` rises at the next row boundary.
-
-A drain samples ``RECIP`` and ``SHOTS`` at its start, so a new value takes
-effect from the next row end. ``ROW_COUNT`` counts finished drains. An access
-to an unmapped offset, or any access while the core is in reset, ends with
-``apb_pslverr``.
-
-Reset, clocking and test
-------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 14 22 40
-
-   * - Mode
-     - ``scan_en``
-     - ``test_mode``
-     - ``clk``
-     - ``pclk``
-   * - ``func``
-     - 0
-     - 0
-     - 13.333 ns
-     - 40 ns, asynchronous to ``clk``
-   * - ``shift``
-     - 1
-     - 1
-     - 40 ns
-     - 40 ns, from the same source as ``clk``
-
-In functional mode the two clocks need no phase relation. ``rst_n`` and
-``presetn`` are active low and can be asserted at any time, alone or
-together. Each is released through the block's own synchronizer, so you can
-drive them from any domain. Each must stay low for at least the minimum
-length given in the Gelnhausen-BGS interface, section Resets. After
-``rst_n`` the block accepts no events until the host has written 1 to
-``CTRL.ENABLE``, which resets to 0.
-
-In shift mode the tester drives both clock ports at 40 ns from one source,
 and the two trees are timed together. The block has eight scan chains, from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within one flip-flop. The chain
 lengths are in the flow's scan report. The chain that passes between ``pclk``
@@ -269,27 +204,17 @@ and ``clk`` flip-flops has a lockup latch there. ``scan_en`` holds every clock
 gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
 ``rst_n`` and ``presetn`` high while shifting to avoid resetting the chains.
 
-Open items at release 1.5
+Open items at release 1.6
 -------------------------
 
-Release 1.5 passes the sign-off command and its release bars, and the
-hand-off views of this repository describe it. Its layout is release
-1.3's. The block does not meet two of its targets, each with its figure and
-cause in the repository's pending list:
+Release 1.6 passes the sign-off command and its release bars, and the
+hand-off views of this repository describe it. All four manufacturability
+rules read zero. The block misses one target, with its figure and cause in
+the repository's pending list: the clock insertion delay at ss (table
+above), 0.105 ns over the limit. Release 1.2 measured 3.545 ns with the same
+tree design.
 
-- The clock insertion delay at ss (table above), 0.149 ns over the limit.
-  Release 1.2 measured 3.545 ns with the same tree design.
-- Manufacturability rule 1: the clock nets above the gates leave met3 and
-  met4 on met1 and met2 where the detailed router joins neighbouring pins
-  of one net, antenna diodes included (6,626 counts under the pin-access
-  reading). Rules 2, 3 and 4 hold.
-
-The route with the clock pre-route (``BGS_CLOCK_PREROUTE=1``) reads rule 1
-at zero and an insertion delay of 3.605 ns at ss, but its clean build fails
-the sign-off command on 15 slew pins at ss. Do not take its views until a
-clean build of it passes.
-
-The clock nets above the gates carry 192 antenna diodes (``diode_2``)
+The clock nets above the gates carry 193 antenna diodes (``diode_2``)
 beside their inputs. They load the tree like any other pin and are part of
 the hand-off netlist.
 

@@ -406,3 +406,33 @@ not yet committed.
      - 0
      - 328,528
      - release_1_5.rst
+   * - trial 5, antenna step from start 3's last round with the kit's extraction
+     - da9363d
+     - antenna round 9; stopped by hand with one net over its slew limit
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - release_1_6.rst
+   * - trial 6, the same with new nets estimated
+     - 1e992a9
+     - GDS, sign-off (FAIL: record only)
+     - +0.607
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 328,588
+     - release_1_6.rst
+   * - release 1.6, clean checkout
+     - 1e992a9
+     - GDS, sign-off (PASS, release bars pass)
+     - +0.607
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 328,588
+     - release_1_6.rst

@@ -3,18 +3,18 @@ bgs,bench_accum_cycles,6000
 bgs,bench_accum_events,24000
 bgs,bench_drain_cycles,1023
 bgs,bench_generators,2
-bgs,cell_area_um2,328137
+bgs,cell_area_um2,328588
 bgs,core_area_um2,5.6736e+06
 bgs,die_area_um2,5.77689e+06
 bgs,drain_cycles_per_generator,2046
 bgs,events_per_cycle,4
-bgs,excepted_endpoints,4262
+bgs,excepted_endpoints,4304
 bgs,exceptions,12
-bgs,hold_slack_ns,0.098231
+bgs,hold_slack_ns,0.091986
 bgs,max_delays_ns,13.333
 bgs,period_ns,13.333
-bgs,power_mw,98.2141
-bgs,setup_slack_ns,0.578195
+bgs,power_mw,98.3598
+bgs,setup_slack_ns,0.606731
 bgs,synth_cells,32302
-bgs,timed_endpoints,20602
-bgs,wire_length_um,2.07289e+06
+bgs,timed_endpoints,20623
+bgs,wire_length_um,2.09446e+06

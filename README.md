@@ -9,71 +9,36 @@ probability, removes the pile-up-shaped expected background from every bin
 and streams the row to the peak detector on a 128-bit valid/ready bus. It has
 eight 512x32 SRAM macros and is configured over APB3 on its own clock.
 
-![Routed layout of release 1.5](runs/route_release_1_5.png)
+![Routed layout of release 1.6](runs/route_release_1_6.png)
 
-The picture is the routed database of release 1.5 (macros blue, cell density
-grey, clock cells orange, pins red); runs/release_1_5.rst records that run.
+The picture is the routed database of release 1.6 (macros blue, cell density
+grey, clock cells orange, pins red); runs/release_1_6.rst records that run.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the flow of commit fcbf3c6, built by `make signoff` from a
-clean checkout with an empty build folder (runs/release_1_5.rst). Its route
-step is release 1.3's, which is the flow's default again, and its layout
-and every figure that the sign-off command records are release 1.3's.
-Later commits change only run records, documents, and the route step with
-the clock pre-route, which `make route` leaves out unless
-`BGS_CLOCK_PREROUTE=1` is given.
+Release 1.6 is the flow of commit 1e992a9, built by `make signoff` from a
+clean checkout with an empty build folder (runs/release_1_6.rst). Its route
+step routes the 219 clock nets above the gates in detail before all other
+nets and freezes them for the main route (doc/plan.rst, Route step), which
+is the flow's default from this commit. Later commits change only run
+records and documents.
 
 **The sign-off command's verdict is SIGNOFF PASS, and its release bars
-(`--release`) pass too, but the block does not meet its requirements.** The
-project's own checks, which cover the targets that the command does not
-measure, fail on two of them:
+(`--release`) pass too, but the block misses one of its targets.** All four
+manufacturability rules read zero, rule 1 under both of its readings. The
+project's clock check fails on the insertion delay:
 
-- Manufacturability rule 1: 6,626 counts under the pin-access reading
-  (5,790 under the strict one) against zero. The detailed router joins
-  neighbouring pins of a clock net above the gates on met1 and met2, the
-  antenna diodes beside the clock inputs among them.
-- Clock insertion: 3.649 ns at ss against 3.5 ns. The best figure is
+- Clock insertion: 3.605 ns at ss against 3.5 ns. The best figure is
   release 1.2's 3.545 ns, from the third of three tree designs, with a lower
   bound of about 2.1 ns (runs/clock_tree.rst).
 
-The requirements call the job done when the block signs off with all four
-rule checks at zero, so the block is not ready for hand-off as done. Both
-misses stand in signoff/pending with their figures and causes.
+The miss stands in signoff/pending with its figure and cause, so the block
+is not signed off against all of its targets.
 
-## The route with the clock pre-route
-
-`BGS_CLOCK_PREROUTE=1` routes the 219 clock nets above the gates in detail
-before all other nets and freezes them for the main route (doc/plan.rst,
-Route step). Built from the same clean checkout of fcbf3c6, it reads rule 1
-at zero under both readings, no net over the antenna ratio, no DRC or
-router fault, clock insertion 3.605 ns at ss and tree skew 0.634 ns. **The
-sign-off command fails that build** on 15 slew pins at ss (`wire12682/A` at
-1.052 ns against 1 ns), because its antenna step ended on a count against
-the bare limit on an extraction that reads lower than the sign-off's. The
-step now counts against the limit less its 15% margin, and buffers along
-the routed wire every net still over it (d59a444, 808c31d, 37e66ea). Rerun
-on a copy of that build from its last antenna round, the step closed every
-slew, and the command passed every design check of the finished layout,
-failing only its comparison with the figures recorded for release 1.5
-(runs/release_1_5.rst). That is a trial, not a release: the pre-route route
-becomes the default once one clean `make signoff` of it passes.
-
-Release 1.4's three sign-off faults were found at their causes and fixed
-in the pre-route route (runs/release_1_5.rst):
-
-- met3 area on the rebuilt clock wires: the save of a frozen wire lost the
-  router's minimum-area patches. It now keeps them, and every freeze and
-  release compares the rebuilt wire code for code with the routed one and
-  stops the build on a difference (FLW-36, checked on planted faults by
-  `scripts/wire_round_trip.tcl`).
-- Slew after the antenna step: `repair_design` buffered on a Steiner tree
-  that runs over a bank the wire goes around. A net still over the limit
-  gets a buffer along its routed wire.
-- `clock_tap_buffer_59/A` over its antenna limit in the pre-route: an input
-  that a diode leaves over the limit is ringed with blocked met3 so that
-  the router joins it on met4 (met3 ratio 5,585 of 3,610 before, 48 of
-  2,774 after).
+Release 1.3's route (`BGS_CLOCK_PREROUTE=0`) stays in the flow as the
+fallback. It signed off as release 1.5 (runs/release_1_5.rst) with rule 1 at
+6,626 counts, since its detailed router joins neighbouring pins of a clock
+net above the gates on met1 and met2.
 
 Closed: the RTL, the testbench (9 runs, mutants and coverage), the proof
 that covers the one surviving mutant, equivalence of the final netlist to
@@ -82,21 +47,19 @@ crossings, placement, the power grid and static drop, DRC and LVS, setup and
 hold in both modes at every corner, slew, capacitance and fanout, antennas,
 clock pin slew at tt, scan shift through all eight chains, the four-state
 reset, the hand-off views and their own check, the router's checks, clock
-tree skew, and manufacturability rules 2, 3 and 4.
+tree skew, and manufacturability rules 1 to 4.
 
-Open: rule 1 and the clock insertion delay on the release (above), and a
-clean `make signoff` of the route with the clock pre-route at a commit with
-its fixes.
+Open: the clock insertion delay at ss (above).
 
 ## Targets and results
 
-Figures of release 1.5 (commit fcbf3c6, runs/release_1_5.rst), which are
-release 1.3's, unless the source says otherwise.
+Figures of release 1.6 (commit 1e992a9, runs/release_1_6.rst) unless the
+source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.578 ns at ss in func (worst of both modes), +3.364 at tt, +4.269 at ff | sign-off, release |
-| Hold | 50 ps uncertainty, ss and ff | +0.480 ns at ss, +0.200 at tt, +0.098 at ff (worst of both modes) | sign-off, release |
+| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.607 ns at ss in func (worst of both modes), +3.353 at tt, +4.254 at ff | sign-off, release |
+| Hold | 50 ps uncertainty, ss and ff | +0.312 ns at ss, +0.166 at tt, +0.092 at ff (worst of both modes, in shift) | sign-off, release |
 | Cells | about 37,000 | 30,631 logic cells in the final netlist | sign-off size check, release |
 | Starting utilization, outline | 45%, 3:2 | 44.5% of the final synthesis in the outline fixed at RTL freeze (45.0% there): core 2,917.32 x 1,944.80 um, die 2,937.56 x 1,966.56 um | floorplan, release |
 | Accumulation rate | 4 events a cycle | 4.0 (24,000 in 6,000 cycles) | bench workload |
@@ -104,13 +67,13 @@ release 1.3's, unless the source says otherwise.
 | First beat after row end | under 64 cycles | 49 cycles | bench |
 | E_k against N p (1-p)^k | within one count | 0.62 counts worst (two generators) | model/check_bound.py |
 | Mutants, coverage | 85% of 30, 70% of 20 control; 90% | 29 of 30 (the survivor proven equivalent by `make proof`), 20 of 20; 99.6% lines and branches | sign-off, release |
-| Clock insertion | at most 3.5 ns | 3.649 ns at ss, 2.077 at tt, 1.399 at ff, both modes (missed at ss; best 3.545 ns on release 1.2) | scripts/check_clock.py, release |
-| Clock skew | at most 0.7 ns | tree skew 0.671 ns at ss, 0.384 at tt, 0.253 at ff, both modes | scripts/check_clock.py, release |
-| Clock pin slew | 150 ps at tt (sign-off) | 121.3 ps at the worst of 3,698 pins, none over | sign-off clocks, release |
+| Clock insertion | at most 3.5 ns | 3.605 ns at ss, 2.060 at tt, 1.387 at ff, both modes (missed at ss; best 3.545 ns on release 1.2) | scripts/check_clock.py, release |
+| Clock skew | at most 0.7 ns | tree skew 0.634 ns at ss, 0.363 at tt, 0.231 at ff, both modes | scripts/check_clock.py, release |
+| Clock pin slew | 150 ps at tt (sign-off) | 127.1 ps at the worst of 3,698 pins, none over | sign-off clocks, release |
 | Clock gating | throughout | 93.0% of 3,697 flip-flops behind a gate | scripts/clock_gating.py, release |
-| Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 98.2 mW with the macros' allowance | sign-off, release |
-| Power | | 50.0 mW at tt on the workload: 8.4 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh, release |
-| Manufacturability rules | four counts of zero | 6,626 / 0 / 0 / 0 (rule 1 missed; 5,790 under the strict reading) | scripts/check_rules.py, release |
+| Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 98.4 mW with the macros' allowance | sign-off, release |
+| Power | | 50.2 mW at tt on the workload: 8.6 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh, release |
+| Manufacturability rules | four counts of zero | 0 / 0 / 0 / 0 (rule 1 also 0 under the strict reading) | scripts/check_rules.py, release |
 | Antennas | none over the ratio (sign-off) | none | sign-off antenna, release |
 | Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, release |
 | DRC, LVS | clean | clean (the kit's KLayout deck; Magic and Netgen), macros as black boxes | sign-off, release |
@@ -135,7 +98,7 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages into build/ |
 | `make macros` | run-time SRAM views (antenna areas, no 0.04 ns slew limit) |
-| `make cts`, `make route`, `make final` | later flow stages, each from the saved database before it; the route stage runs the global route, then the repairs, the detailed route and its antenna repair in one session, with the detailed router at eight threads whatever `NUM_CORES` is; with `BGS_CLOCK_PREROUTE=1` it runs the clock pre-route, the main route and the antenna repair after it in sessions of their own |
+| `make cts`, `make route`, `make final` | later flow stages, each from the saved database before it; the route stage runs the global route, the clock pre-route, the main route and the antenna, slew and load repair after it in sessions of their own, with the detailed router at eight threads whatever `NUM_CORES` is; with `BGS_CLOCK_PREROUTE=0` it builds release 1.3's route in one session instead |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, one SDC a mode and the rule report, in build/handoff/ |
 | `make proof` | SBY proof that a lane's `match_write_q` needs no reset, with a stuck copy that must fail, in build/proof/ |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
