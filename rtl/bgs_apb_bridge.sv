@@ -73,9 +73,12 @@ module bgs_apb_bridge (
       pslverr_q <= 1'b0;
       prdata_q <= 32'd0;
     end else begin
+      // Drop the request whenever the core is in reset, with or without an
+      // access phase. A request left by the master would otherwise survive
+      // the reset and be performed again when the core leaves it.
       if (start) begin
         req_q <= 1'b1;
-      end else if (finish) begin
+      end else if (finish || !core_running) begin
         req_q <= 1'b0;
       end
       pready_q <= finish | refuse;
