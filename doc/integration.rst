@@ -197,6 +197,72 @@ with extracted parasitics (scripts/check_clock.py, both modes alike):
      - 0.231 ns
      - 0.313 ns
 
+The mean arrival at the registers of each corner is in the header of its
+Liberty view. Your chip clock tree must balance this insertion delay against
+the registers of the readout and the peak detector, so that the budgets
+above hold at the block's registers. The block is timed with an uncertainty
+of 0.4 ns for setup and 50 ps for hold, and hold is also checked at the fast
+corner.
+
+Programming
+-----------
+
+The block is configured over APB3 on ``pclk``, at the offsets and with the
+fields given in the Gelnhausen-BGS interface, section Registers. An access
+takes about six ``pclk`` cycles, since it is passed into the core clock
+domain and back. After both resets are released, program the block in this
+order:
+
+1. Read ``ID`` and check 0x4247 in bits 31:16 and the generator count in
+   bits 7:0.
+2. Poll ``STATUS`` until ``CLEAR_DONE`` is 1. The block writes zero into its
+   eight SRAMs in the 512 cycles after ``rst_n``, and accepts no event
+   before that.
+3. Write ``RECIP`` with 1 / (9 x shots x out-of-gate bins) as an unsigned
+   fraction with 32 fraction bits (specification, section Per-bin
+   probability).
+4. Write ``SHOTS`` with the shot count N of the expected background.
+5. Write 1 to ``CTRL.ENABLE``. After the clear, ``ev_ready`` rises one
+   ``clk`` cycle after the core performs the write.
+
+A drain samples ``RECIP`` and ``SHOTS`` at its start, so a new value takes
+effect from the next row end. ``ROW_COUNT`` counts finished drains. An
+access to an unmapped offset, or any access while the core is in reset, ends
+with ``apb_pslverr``.
+
+Reset, clocking and test
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 22 40
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 13.333 ns
+     - 40 ns, asynchronous to ``clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns, from the same source as ``clk``
+
+In functional mode ``pclk`` can run at any rate up to 25 MHz and at any
+phase against ``clk``, locked to it or not. ``rst_n`` and ``presetn`` are
+active low and can be asserted at any time, alone or together. Each is
+released through the block's own synchronizer, so you can drive them from
+any domain. Each must stay low for at least the minimum length given in the
+Gelnhausen-BGS interface, section Resets. After ``rst_n`` the block accepts
+no events until the host has written 1 to ``CTRL.ENABLE``, which resets
+to 0.
+
+In shift mode the tester drives both clock ports at 40 ns from one source,
 and the two trees are timed together. The block has eight scan chains, from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within one flip-flop. The chain
 lengths are in the flow's scan report. The chain that passes between ``pclk``

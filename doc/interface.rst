@@ -116,7 +116,7 @@ asserted. Lane l of a packed field sits at the low end for l = 0.
      - 1
      -
      -
-     - APB clock, 25 MHz
+     - APB clock, at most 25 MHz, at any phase against ``clk``
    * - ``presetn``
      - in
      - 1
@@ -303,14 +303,16 @@ the master leaves in the cycle in which ``apb_pready`` rises (below).
 
 APB3 does not let the master leave a transfer before ``apb_pready``, but the
 outcome is defined if it does. A transfer that the bridge has started is
-performed by the core, a write included, and one that it has not started is
-ignored. The bridge keeps the answer and holds ``apb_pready`` at 0, also
-through the access phases of other slaves, until the next access phase in
-which ``apb_psel`` is high. That transfer ends with the answer of the
-transfer that was left (its ``apb_prdata`` and ``apb_pslverr``), and its own
-address, direction and data are not used. If the master leaves in the cycle
-in which ``apb_pready`` rises, ``apb_pready`` is high for that cycle with
-``apb_psel`` low and the answer is lost. A ``presetn`` drops the kept answer.
+performed by the core, a write included, unless an ``rst_n`` comes first,
+and one that it has not started is ignored. The bridge keeps the answer and
+holds ``apb_pready`` at 0, also through the access phases of other slaves,
+until the next access phase in which ``apb_psel`` is high. That transfer
+ends with the answer of the transfer that was left (its ``apb_prdata`` and
+``apb_pslverr``), and its own address, direction and data are not used. If
+the master leaves in the cycle in which ``apb_pready`` rises, ``apb_pready``
+is high for that cycle with ``apb_psel`` low and the answer is lost. A
+``presetn`` or an ``rst_n`` drops the kept answer, and the next access is
+taken as a new one.
 
 A read returns the register value at the ``clk`` edge at which the core
 performs the access, a few cycles before ``apb_pready``.
@@ -345,9 +347,12 @@ performs the access, a few cycles before ``apb_pready``.
      - none
 
 The bridge counts the core as in reset from the assertion of ``rst_n`` until
-the release has passed its two synchronizers in series, at the fourth
-``pclk`` edge after ``rst_n`` rises. The core leaves reset earlier, so every
-access that the bridge passes on finds the core out of reset.
+the release has passed its two synchronizers in series. Counting the first
+``pclk`` edge after ``rst_n`` rises as the first, an access whose setup phase
+the idle bridge samples at the third edge or earlier ends with
+``apb_pslverr``, and one sampled at the fourth edge or later is performed.
+The core leaves reset earlier, so every access that the bridge passes on
+finds the core out of reset.
 
 Registers
 ---------
@@ -492,17 +497,19 @@ specification, section Resets.
    * - Reset
      - Minimum low time
    * - ``rst_n``
-     - 160 ns (4 ``pclk`` periods, 12 ``clk`` periods)
+     - the longer of 4 ``pclk`` and 12 ``clk`` periods (160 ns)
    * - ``presetn``
-     - 80 ns (2 ``pclk`` periods)
+     - 2 ``pclk`` periods (80 ns at 25 MHz)
 
 When both resets are applied together, each must meet its own length, and
 the order of assertion and of release is free.
 
 The clear after reset starts when the core's synchronizer releases, at the
 second ``clk`` edge after ``rst_n`` rises. It writes zero to all 512 words of
-every bank, one word a cycle, and then sets ``STATUS.CLEAR_DONE``. Events and
-row ends wait for it, while APB accesses are performed as usual.
+every bank, one word a cycle at the 4th to 515th ``clk`` edges after
+``rst_n`` rises, and sets ``STATUS.CLEAR_DONE`` at the 515th, so
+``ev_ready`` can be high from the 516th. Events and row ends wait for it,
+while APB accesses are performed as usual.
 
 In functional operation ``apb_pready`` rises no earlier than the fifth
 ``pclk`` edge after ``presetn`` rises, and no earlier than the eighth if
@@ -576,8 +583,10 @@ their acceptance on the same lane.
      - performed as usual, because the registers are out of reset
    * - an APB access while the core is in reset
      - ``apb_pslverr``, read data 0, no effect
-   * - an APB access in the first ``pclk`` cycle after ``rst_n`` rises
-     - ``apb_pslverr``, because the bridge has not yet seen the release
+   * - an APB access whose setup phase the idle bridge samples at the first,
+       second or third ``pclk`` edge after ``rst_n`` rises
+     - ``apb_pslverr``, because the bridge has not yet seen the release. One
+       sampled at the fourth edge or later is performed
    * - ``rst_n`` asserted during an APB access
      - the access ends with ``apb_pslverr``, or normally if the core had
        already performed it. A read never returns wrong data without
@@ -589,21 +598,22 @@ their acceptance on the same lane.
        written. The access gets no response, and ``apb_pready`` is low while
        the bridge is in reset. An access still presented after the release
        is taken as a new one.
-   * - an APB access whose setup phase is in the first ``pclk`` cycle after
-       ``rst_n`` and ``presetn`` rise together
+   * - an APB access whose setup phase is sampled at the first ``pclk`` edge
+       after ``rst_n`` and ``presetn`` rise together
      - either performed as usual or ended with ``apb_pslverr``, the outcome
        is free, because the bridge's own release and its view of the core's
        release pass synchronizers of the same depth
-   * - an APB access whose setup phase is in the first ``pclk`` cycle after
-       ``presetn`` rises
+   * - an APB access whose setup phase is sampled at the first ``pclk`` edge
+       after ``presetn`` rises, or later
      - performed as usual, with ``apb_pready`` once the bridge is out of
        reset
    * - the master leaves an APB access before ``apb_pready``, and
        transfers of other slaves follow
-     - performed if the bridge had started it. ``apb_pready`` stays low
+     - performed if the bridge had started it, unless an ``rst_n`` came
+       first. ``apb_pready`` stays low
        through the other slaves' access phases, and the next access with
-       ``apb_psel`` high ends with the answer of the one that was left and is
-       not performed itself
+       ``apb_psel`` high ends with the answer of the one that was left,
+       unless a reset came between, and is not performed itself
    * - ``rst_n`` asserted during accumulation, a drain or the output of a
        row
      - the row is discarded, ``hist_valid`` falls without ``hist_last``, and

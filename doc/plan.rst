@@ -418,7 +418,8 @@ core is in reset ends with ``apb_pslverr``. The bridge learns the core's reset
 from ``rst_n`` through a reset synchronizer on ``pclk`` followed by a
 ``bgs_sync2``, so that it only ever reads a synchronized level, even while the
 reset is being asserted. When it sees the core in reset it drops a pending
-request and answers the access with an error.
+request, with or without an access phase, so that no access taken before an
+``rst_n`` is performed after it, and answers the access with an error.
 
 ``RECIP`` and ``SHOTS`` may be written at any time. A drain uses the values
 sampled at its start. ``CTRL.ENABLE`` resets to 0 and takes effect only at row
