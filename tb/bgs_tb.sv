@@ -341,11 +341,11 @@ module bgs_tb;
     return to_fall < to_rise ? to_fall : to_rise;
   endfunction
 
-  // Move to a time that is clear of clk edges and at least 3 ns before a pclk rise
+  // Move to a time that is clear of clk edges, at least 1 ns after a pclk rise and at least 3 ns before the next
   task automatic move_clear_of_edges();
     for (int step = 0; step < 200; step++) begin
       real now = $realtime;
-      if (clk_edge_distance(now) > 0.7 && pclk_rise_after(now, 1) - now > 3.0)
+      if (clk_edge_distance(now) > 0.7 && pclk_rise_after(now - 1.0, 1) - now > 3.0)
         return;
       #0.5;
     end
@@ -364,12 +364,18 @@ module bgs_tb;
   // ------------------------------------------------------------------
   // Cycle engine: samples and drives the clk ports at every falling edge
 
+  // A left write of CTRL counts as in flight until its answer is collected or a reset drops it
+  function automatic bit abandoned_ctrl(bit value);
+    return abandoned_pending && abandoned_write && abandoned_addr[11:2] == 10'(REG_CTRL) && abandoned_wdata[0] == value;
+  endfunction
+
   function automatic bit enable_possible();
-    return reg_value[REG_CTRL][0] || (ctrl_pending && ctrl_pending_value) || (reg_amb[REG_CTRL] && reg_alt[REG_CTRL][0]);
+    return reg_value[REG_CTRL][0] || (ctrl_pending && ctrl_pending_value) || (reg_amb[REG_CTRL] && reg_alt[REG_CTRL][0])
+           || abandoned_ctrl(1'b1);
   endfunction
 
   function automatic bit enable_known();
-    return reg_value[REG_CTRL][0] && !(ctrl_pending && !ctrl_pending_value) && !reg_amb[REG_CTRL];
+    return reg_value[REG_CTRL][0] && !(ctrl_pending && !ctrl_pending_value) && !reg_amb[REG_CTRL] && !abandoned_ctrl(1'b0);
   endfunction
 
   function automatic bit drain_known_busy();
@@ -1022,11 +1028,11 @@ module bgs_tb;
       if (request_abandoned) begin
         if (request_write && (index == REG_RECIP || index == REG_SHOTS) && !cfg_busy)
           fail("bench: RECIP or SHOTS written without the row-end interlock");
-        apb_abandoned_transfer(request_write, request_addr, request_wdata, request_access_cycles);
-        abandoned_pending = 1'b1;
         abandoned_write = request_write;
         abandoned_addr = request_addr;
         abandoned_wdata = request_wdata;
+        abandoned_pending = 1'b1;
+        apb_abandoned_transfer(request_write, request_addr, request_wdata, request_access_cycles);
         abandoned_transfers++;
         apb_request_done = 1'b1;
         continue;
@@ -1204,6 +1210,7 @@ module bgs_tb;
     reg_value[REG_SHOTS] = '0;
     for (int index = 0; index < 6; index++)
       reg_amb[index] = 1'b0;
+    abandoned_pending = 1'b0;
     model.clear_all();
     expect_q.delete();
     expect_seq_q.delete();
@@ -1226,10 +1233,16 @@ module bgs_tb;
     release_cycle = cycle;
   endtask
 
+  // presetn drops the kept answer of a left transfer, and a left write leaves the old or the new value
   task automatic apb_reset_assert();
     presetn = 1'b0;
     apb_assert_time = $realtime;
     apb_resets++;
+    if (abandoned_pending) begin
+      check_response(abandoned_write, abandoned_addr, abandoned_wdata, 32'h0, 1'b0, 1'b0,
+                     abandoned_start_time, $realtime, abandoned_start_cycle, cycle);
+      abandoned_pending = 1'b0;
+    end
   endtask
 
   task automatic apb_reset_release();
@@ -1615,6 +1628,142 @@ module bgs_tb;
              drain_reset_offsets.size(), drain_reset_offsets[0], drain_reset_offsets[drain_reset_offsets.size() - 1]);
   endtask
 
+  // Fail if ev_ready rises within count cycles of the last release of rst_n
+  task automatic check_ready_low_after_release(int count, string what);
+    while (cycle - release_cycle < count) begin
+      @(negedge clk);
+      if (rst_n && sample_ready) begin
+        fail($sformatf("ev_ready rose %0d clk cycles after rst_n rose, with no write of ENABLE after the reset (%s)",
+                       cycle - release_cycle, what));
+        return;
+      end
+    end
+  endtask
+
+  // Leave a write of CTRL = 1 and assert rst_n delay ns after the setup-phase edge
+  task automatic left_write_reset_step(int access_cycles, real delay);
+    string what = $sformatf("write of CTRL = 1 left after %0d access cycles, rst_n %0.0f ns after the setup-phase edge",
+                            access_cycles, delay);
+    shift_pclk(0.001 * rng.below(13333));
+    fork
+      apb_abandon(1'b1, ADDR_CTRL, 32'h1, access_cycles);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge pclk);
+        #(delay);
+        while (clk_edge_distance($realtime) < 0.7)
+          #0.5;
+        core_reset_assert();
+        #(CORE_RESET_MIN);
+        move_clear_of_edges();
+        core_reset_release();
+      end
+    join
+    check_ready_low_after_release(700, what);
+    read_all_registers();
+  endtask
+
+  // Leave a transfer, let the core perform it and its answer return, then rst_n alone
+  task automatic left_transfer_reset(bit write, logic [11:0] addr, logic [31:0] wdata);
+    shift_pclk(0.001 * rng.below(13333));
+    apb_abandon(write, addr, wdata, 1);
+    repeat (4)
+      @(negedge pclk);
+    core_reset_pulse(CORE_RESET_MIN, 1'b1);
+    wait_bridge_ready();
+  endtask
+
+  // Transfers left before apb_pready, then a reset
+  // Nothing that the bridge took before an rst_n may be performed after it, and the
+  // next access after either reset is taken as a new one.
+  task automatic left_transfer_resets();
+    logic [31:0] data;
+    bit err;
+    bit done;
+    int delays [8] = '{2, 8, 16, 26, 42, 50, 60, 72};
+
+    cfg_lock();
+
+    // rst_n before the core has performed the left write or before its answer has returned
+    for (int step = 0; step < 8; step++)
+      left_write_reset_step(delays[step] < 40.0 ? 0 : 1, delays[step]);
+    $display("resets: rst_n at 8 points up to 72 ns after the setup phase of a write of CTRL = 1 left before apb_pready, ev_ready low for 700 cycles after each release");
+
+    // Left write of CTRL = 1 performed before the reset
+    $display("resets: write of CTRL = 1 left after one access cycle and performed, then rst_n");
+    shift_pclk(0.001 * rng.below(13333));
+    apb_abandon(1'b1, ADDR_CTRL, 32'h1, 1);
+    wait_ready(100, "write of CTRL = 1 left after one access cycle");
+    repeat (4)
+      @(negedge pclk);
+    core_reset_pulse(CORE_RESET_MIN, 1'b1);
+    check_ready_low_after_release(700, "write of CTRL = 1 left and performed before the reset");
+    read_all_registers();
+    set_enable(1'b1);
+    wait_ready(READY_DEADLINE, "write of ENABLE = 1 after the reset");
+
+    // Left write of RECIP performed before the reset
+    $display("resets: write of RECIP left after one access cycle and performed, then rst_n");
+    left_transfer_reset(1'b1, ADDR_RECIP, 32'h0123_4567);
+    read_all_registers();
+
+    // Left read of RECIP, then a read of ID, a write of SHOTS or a read of RECIP first
+    $display("resets: read of RECIP left after one access cycle, then rst_n and a read of ID");
+    apb_write(ADDR_RECIP, 32'h89AB_CDEF);
+    left_transfer_reset(1'b0, ADDR_RECIP, 32'h0);
+    read_all_registers();
+    $display("resets: read of RECIP left after one access cycle, then rst_n and a write of SHOTS");
+    apb_write(ADDR_RECIP, 32'h7654_3210);
+    left_transfer_reset(1'b0, ADDR_RECIP, 32'h0);
+    apb_write(ADDR_SHOTS, 32'h0000_5A5A);
+    apb_check(ADDR_SHOTS);
+    apb_check(ADDR_RECIP);
+    $display("resets: read of RECIP left after one access cycle, then rst_n and a read of RECIP");
+    apb_write(ADDR_RECIP, 32'h0F0F_F0F0);
+    left_transfer_reset(1'b0, ADDR_RECIP, 32'h0);
+    apb_check(ADDR_RECIP);
+    read_all_registers();
+
+    // Access while the core is in reset, then a new one
+    $display("resets: read of RECIP left, then rst_n and a read of SHOTS while the core is in reset");
+    apb_write(ADDR_RECIP, 32'h3C3C_A5A5);
+    apb_abandon(1'b0, ADDR_RECIP, 32'h0, 1);
+    repeat (4)
+      @(negedge pclk);
+    fork
+      core_reset_pulse(CORE_RESET_MIN, 1'b1);
+      begin
+        wait (!rst_n);
+        repeat (2)
+          @(posedge pclk);
+        apb_access(1'b0, ADDR_SHOTS, 32'h0, 1'b0, 1'b0, data, err, done);
+        if (!done || !err)
+          fail($sformatf("read of SHOTS during rst_n after a left read ended %s", done ? "without apb_pslverr" : "without apb_pready"));
+      end
+    join
+    wait_bridge_ready();
+    read_all_registers();
+
+    // Left transfers dropped by presetn
+    $display("resets: read of RECIP and write of SHOTS left, each followed by presetn");
+    apb_write(ADDR_RECIP, 32'h5555_AAAA);
+    apb_abandon(1'b0, ADDR_RECIP, 32'h0, 1);
+    repeat (4)
+      @(negedge pclk);
+    apb_reset_pulse(APB_RESET_MIN, 1'b0, ADDR_ID);
+    read_all_registers();
+    apb_abandon(1'b1, ADDR_SHOTS, 32'h0000_0C3C, 1);
+    repeat (4)
+      @(negedge pclk);
+    apb_reset_pulse(APB_RESET_MIN, 1'b0, ADDR_ID);
+    read_all_registers();
+    cfg_unlock();
+
+    // Back to traffic
+    configure_random();
+    set_enable(1'b1);
+  endtask
+
   task automatic test_resets();
     int seq;
     logic [31:0] rdata;
@@ -1779,6 +1928,9 @@ module bgs_tb;
     set_enable(1'b1);
     stim.random_row(30, 300, 80, 70, 30, 1'b1);
     wait_drained(20000);
+
+    // Transfers left by the master before rst_n or presetn
+    left_transfer_resets();
 
     // rst_n in each phase of a drain, then a row next to the one that was cut
     drain_reset_sweep();
