@@ -24,7 +24,8 @@ those of the clock pre-route that release 1.4 puts into the flow, from its
 trial and from release 1.4's own build, SO-15 to SO-17 those found while
 closing them for release 1.5, and SO-18 to SO-20 those found while making
 the pre-route the default for release 1.6. They come from those runs and
-trials, not from a separate review.
+trials, not from a separate review. RT-1 is a fault of the APB bridge found
+in simulation after release 1.6, mended for release 1.7.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -742,3 +743,19 @@ see the case covered.
        exceptions already cover.
      - Sign-off timing audits of release 1.5 and release 1.6, compared pin
        by pin (runs/release_1_6.rst)
+   * - RT-1
+     - serious
+     - The master leaves a write of ``CTRL`` = 1 after one access-phase
+       cycle, the core performs it, and ``rst_n`` alone follows at its
+       minimum length. The bridge's request stayed high through the core
+       reset, because only an access phase cleared it, so the core performed
+       the write again as it left reset: ``ev_ready`` rose 516 ``clk`` edges
+       after ``rst_n`` rose and ``CTRL`` read 1. Left writes of ``RECIP`` and
+       left reads came back the same way.
+     - The bridge drops its request whenever it sees the core in reset, with
+       or without an access phase (4842f57), and the kept answer goes with
+       it. The ``rst_n`` minimum still holds, since the request falls at the
+       third ``pclk`` edge after ``rst_n`` falls.
+     - Testbench run ``+test=resets`` (left writes of ``CTRL`` and
+       ``RECIP`` and left reads, each followed by ``rst_n``), which fails 40
+       checks with the bridge before 4842f57
