@@ -270,18 +270,25 @@ and ``clk`` flip-flops has a lockup latch there. ``scan_en`` holds every clock
 gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
 ``rst_n`` and ``presetn`` high while shifting to avoid resetting the chains.
 
-Open items at release 1.6
--------------------------
+Open items
+----------
 
-Release 1.6 passes the sign-off command and its release bars, and the
-hand-off views of this repository describe it. All four manufacturability
-rules read zero. The block misses one target, with its figure and cause in
-the repository's pending list: the clock insertion delay at ss (table
-above), 0.105 ns over the limit. Release 1.2 measured 3.545 ns with the same
-tree design.
+Release 1.6 passes the sign-off command and its release bars, with all
+four manufacturability rules at zero, and the clock figures above are its
+own. Its RTL is that before the bridge's repair, in which a transfer that
+the master leaves before ``apb_pready`` is performed again after a later
+``rst_n``. Do not take its views for the current RTL.
 
-The clock nets above the gates carry 193 antenna diodes (``diode_2``)
-beside their inputs. They load the tree like any other pin and are part of
+The current RTL has no layout that signs off. Its build (release 1.7 in the
+run records) fails the sign-off at the south pins of ambient bank A0 (router
+violations, met4 spacing in the kit's deck, one short in LVS, and rule 3 at
+2), so ``make handoff`` on it gives views of a layout that is not clean.
+Both builds miss the clock insertion delay at ss (3.605 ns on release 1.6,
+3.660 ns on the release 1.7 build). Each miss stands with its figure and
+cause in the repository's pending list.
+
+On release 1.6 the clock nets above the gates carry 193 antenna diodes
+(``diode_2``) beside their inputs. They load the tree like any other pin and are part of
 the hand-off netlist.
 
 Every figure that passes through an SRAM rests on its typical-only Liberty

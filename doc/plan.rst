@@ -817,6 +817,14 @@ call to the next in a session (runs/rule1_preroute.rst):
      - ``5_2_route.odb``; then fill cells and ``5_route.odb``, and the rule
        check on ``5_2_route_main.odb`` and ``5_2_route.odb``
 
+The main route does not stop on violations that its router leaves. A level
+net that the pre-route lays on met3 along a bank's edge inside the pin-access
+band closes the band's met3 to the bank's met4 pins (runs/release_1_7.rst).
+With ``BGS_CLOCK_BAND_BLOCK=1`` the pre-route rounds block met3 over every
+bank's north and south bands, 2.6 um deep, while they route the clock nets,
+and remove the blocks before the main route. The switch is off until a full
+build has passed with it.
+
 With ``BGS_CLOCK_PREROUTE=0`` the step builds release 1.3's route instead,
 which is kept as the fallback, in two sessions:
 

@@ -57,6 +57,26 @@ foreach pin $hop_pins {
 }
 set ::clock_preroute_watch $hop_pins
 
+# Block met3 over the banks' pin-access bands and their double spacing with
+# BGS_CLOCK_BAND_BLOCK = 1. A level net routed along a bank's edge there
+# leaves the bank's met4 pins no met3 to drop to, and the main route then
+# ended with 18 violations at bank A0's south pins (runs/release_1_7.rst).
+set bands {}
+if {$::env(BGS_CLOCK_BAND_BLOCK)} {
+  set met3 [[ord::get_db_tech] findLayer met3]
+  set reach [expr {round(2.6 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend bands [odb::dbObstruction_create $block $met3 [$box xMin] [expr {[$box yMin] - $reach}] \
+                       [$box xMax] [$box yMin]]
+      lappend bands [odb::dbObstruction_create $block $met3 [$box xMin] [$box yMax] \
+                       [$box xMax] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  puts "Clock pre-route round $round: met3 blocked over [llength $bands] pin-access bands"
+}
+
 # Route and freeze the nets above the gates
 set outcome [clock_preroute $reports/5_1_preroute_drc_$round.rpt [expr {$round > 1}]]
 set unresolved [dict get $outcome unresolved]
@@ -64,6 +84,9 @@ set over_inputs [dict get $outcome over_inputs]
 set over_layers [dict get $outcome over_layers]
 foreach ring $rings {
   odb::dbObstruction_destroy $ring
+}
+foreach band $bands {
+  odb::dbObstruction_destroy $band
 }
 
 # Give each input over the ratio a diode beside it. A diode_2 lifts the

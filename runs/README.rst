@@ -436,3 +436,13 @@ not yet committed.
      - 0
      - 328,588
      - release_1_6.rst
+   * - release 1.7 build, clean checkout
+     - 4842f57 (checks of ea3b395)
+     - GDS, sign-off (FAIL: routing, drc, lvs)
+     - +0.231
+     - 0
+     - +0.081
+     - 0
+     - 18
+     - 329,451
+     - release_1_7.rst
