@@ -25,7 +25,8 @@ trial and from release 1.4's own build, SO-15 to SO-17 those found while
 closing them for release 1.5, and SO-18 to SO-20 those found while making
 the pre-route the default for release 1.6. They come from those runs and
 trials, not from a separate review. RT-1 is a fault of the APB bridge found
-in simulation after release 1.6, mended for release 1.7.
+in simulation after release 1.6, and SO-21 the fault that the release 1.7
+build of its repair showed.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -759,3 +760,17 @@ see the case covered.
      - Testbench run ``+test=resets`` (left writes of ``CTRL`` and
        ``RECIP`` and left reads, each followed by ``rst_n``), which fails 40
        checks with the bridge before 4842f57
+   * - SO-21
+     - serious
+     - The pre-route laid the level net ``clock_tree_0_0_0_1`` on met3
+       along bank A0's south edge inside its 2 um pin-access band. With its
+       double spacing the band's met3 was closed to A0's met4 pins, and the
+       main route ended with 18 violations there, which the sign-off read as
+       router violations, m4.2 spacing and one LVS short, and the rule check
+       as rule 3 at 2. Routing the named nets again on the routed database
+       left 18 and 23.
+     - Open. ``BGS_CLOCK_BAND_BLOCK=1`` blocks met3 over every bank's bands
+       while the pre-route routes the clock nets; it stays off until a full
+       build passes with it.
+     - Sign-off routing, drc and lvs, and ``scripts/check_rules.py``, on
+       the release 1.7 build (runs/release_1_7.rst)
