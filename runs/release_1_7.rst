@@ -92,9 +92,11 @@ The project's checks in the same ``make signoff``:
      - fail: 35 of 36 checks pass; the reserved-track check reads the rule
        report above
    * - ``scripts/clock_gating.py``, ``scripts/scan_shift.sh``,
-       ``scripts/four_state.sh``, ``scripts/bench_generators.sh``
+       ``scripts/four_state.sh``, ``scripts/bench_generators.sh``,
+       ``scripts/power_workload.sh``
      - pass (93.0% of 3,697 flip-flops gated; eight chains with one lockup
-       latch)
+       latch; 50.4 mW at tt on the workload, 8.8 mW of it in the clock tree
+       and 33.3 mW in the macros)
 
 Cause
 -----

@@ -81,7 +81,7 @@ layout fails the sign-off.
 | Clock pin slew | 150 ps at tt (sign-off) | 120.7 ps at the worst of 3,698 pins, none over | sign-off clocks, release 1.7 build |
 | Clock gating | throughout | 93.0% of 3,697 flip-flops behind a gate | scripts/clock_gating.py, release 1.7 build |
 | Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 98.6 mW with the macros' allowance | sign-off, release 1.7 build |
-| Power | | 50.2 mW at tt on the workload: 8.6 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh, release |
+| Power | | 50.4 mW at tt on the workload: 8.8 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh, release 1.7 build |
 | Manufacturability rules | four counts of zero | 0 / 0 / 2 / 0 (missed: rule 3, two wires of one net below bank A0's band; rule 1 also 0 under the strict reading) | scripts/check_rules.py, release 1.7 build |
 | Antennas | none over the ratio (sign-off) | none | sign-off antenna, release 1.7 build |
 | Scan | eight balanced chains | 463 and 7 x 462, one lockup latch, shift simulation passes | scripts/scan_shift.sh, release 1.7 build |
