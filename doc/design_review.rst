@@ -770,7 +770,8 @@ see the case covered.
        as rule 3 at 2. Routing the named nets again on the routed database
        left 18 and 23.
      - Open. ``BGS_CLOCK_BAND_BLOCK=1`` blocks met3 over every bank's bands
-       while the pre-route routes the clock nets; it stays off until a full
-       build passes with it.
+       while the pre-route routes the clock nets. A trial with it took the
+       main route to 0 violations and rules 1 to 4 to 0; it stays off until
+       a full build passes with it.
      - Sign-off routing, drc and lvs, and ``scripts/check_rules.py``, on
        the release 1.7 build (runs/release_1_7.rst)

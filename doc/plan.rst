@@ -822,8 +822,9 @@ net that the pre-route lays on met3 along a bank's edge inside the pin-access
 band closes the band's met3 to the bank's met4 pins (runs/release_1_7.rst).
 With ``BGS_CLOCK_BAND_BLOCK=1`` the pre-route rounds block met3 over every
 bank's north and south bands, 2.6 um deep, while they route the clock nets,
-and remove the blocks before the main route. The switch is off until a full
-build has passed with it.
+and remove the blocks before the main route. On the release 1.7 build's
+clock tree the main route then ended with no violation. The switch is off
+until a full build has passed with it.
 
 With ``BGS_CLOCK_PREROUTE=0`` the step builds release 1.3's route instead,
 which is kept as the fallback, in two sessions:

@@ -446,3 +446,13 @@ not yet committed.
      - 18
      - 329,451
      - release_1_7.rst
+   * - band block trial, from the release 1.7 build's tree
+     - 6a8f6d0, ``BGS_CLOCK_BAND_BLOCK=1``
+     - main route (0 violations, rules 1 to 4 at 0)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - release_1_7.rst

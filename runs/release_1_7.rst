@@ -38,6 +38,12 @@ How the build ran
      - the nets in the router's report, and their neighbours, routed
        again on the same copy
      - 23 violations after the first iterations; stopped by hand
+   * - Band block trial
+     - 6a8f6d0
+     - ``BGS_CLOCK_BAND_BLOCK=1 make route_prepare``, then ``make
+       orfs-do-5_2_route``, from a copy of the build's ``4_cts.odb``
+     - main route at 0 violations, rules 1 to 4 at 0 on it; not taken
+       further
 
 The clone was moved from 4842f57 to ea3b395 during the antenna step. The
 commits between change only the testbench and documents (``tb/``,
@@ -148,6 +154,30 @@ pre-route: with ``BGS_CLOCK_BAND_BLOCK=1`` it blocks met3 over every bank's
 north and south bands, 2.6 um deep (the band and the clock wire's double
 spacing), while it routes the clock nets. It is off by default until a full
 build has passed with it.
+
+Band block trial
+----------------
+
+The trial ran the global route, the pre-route and the main route again from
+a copy of the build's ``4_cts.odb``, with ``BGS_CLOCK_BAND_BLOCK=1``::
+
+   Clock pre-route round 1: met3 blocked over 16 pin-access bands
+   Clock pre-route: 214 nets frozen, 2 with violations: clock_tap_3, clock_tree_1_1_0_1; 2 over the antenna ratio: clock_tree_0_0_0_1, clock_tree_0_0_0_0
+   Clock pre-route: 218 nets frozen, 0 with violations: ; 0 over the antenna ratio:
+
+The pre-route took the same two rounds, with the same moves and rings, as
+the build's. No clock wire lies in any bank's band on its database, and
+``clock_tree_0_0_0_1`` now runs on met3 at y = 389.8 to 391.5 um, below
+A0's band. The main route ended clean in 35 minutes, with the same wire
+length as the build's main route (2,033,049 um against 2,033,050)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+``scripts/check_rules.py`` on its ``5_2_route.odb`` reads rules 1 to 4 at 0
+(rule 1 also 0 under the strict reading). The trial stopped there: the
+antenna rounds, the finished layout, the sign-off and the clock figures
+were not run, so the switch stays off until a full ``make signoff`` passes
+with it.
 
 Figures of the build
 --------------------

@@ -43,7 +43,10 @@ with the bridge fault. Its hand-off views describe that RTL, not the head's.
 
 The route step that blocks met3 over the banks' pin-access bands while the
 pre-route routes the clock nets (`BGS_CLOCK_BAND_BLOCK=1`) is in the flow
-but off, since no full build has passed with it. Release 1.3's route
+but off, since no full build has passed with it. On the release 1.7 build's
+clock tree it took the main route to 0 violations and rules 1 to 4 to 0,
+where the build had 18 violations; the later steps were not run with it
+(runs/release_1_7.rst, Band block trial). Release 1.3's route
 (`BGS_CLOCK_PREROUTE=0`) stays in the flow as the fallback.
 
 Closed on the head's RTL: the testbench (9 runs, with the transfers left
