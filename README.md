@@ -70,6 +70,7 @@ layout fails the sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc and lvs, at bank A0's south pins; every other check passes | `signoff run signoff/bgs.toml`, release 1.7 build |
 | Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.231 ns at ss in func (worst of both modes), +3.441 at tt, +4.335 at ff | sign-off, release 1.7 build |
 | Hold | 50 ps uncertainty, ss and ff | +0.280 ns at ss (shift), +0.155 at tt (shift), +0.081 at ff (both modes) | sign-off, release 1.7 build |
 | Cells | about 37,000 | 30,633 logic cells in the final netlist | sign-off size check, release 1.7 build |
