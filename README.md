@@ -124,7 +124,7 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 | `scripts/clock_wire.py` | routed wire of each clock net above the gates, for one or more layouts side by side |
 | `scripts/wire_round_trip.tcl` | every routed wire of a database saved and rebuilt as the clock pre-route does, and compared (`BGS_PLANT=move` or `drop` plants a fault that must stop it) |
 | `scripts/pin_picture.py`, `scripts/pin_guides.py` | a picture of one pin with its guides and access points, and a listing of a net's guides and access points (runs/rule1_preroute.rst) |
-| `scripts/route_repair_nets.py`, `scripts/violation_trial.tcl` | the nets around a route's violations, and a trial that routes them again (not part of the flow, runs/release_1_7.rst) |
+| `scripts/route_repair_nets.py`, `scripts/violation_trial.tcl` | the nets around a route's violations, and a trial that routes them again; not part of the flow or CI, run on the release 1.7 build of commit 4842f57 (runs/release_1_7.rst) |
 | `python3 model/check_bound.py` | the E_k bound sweep |
 | `python3 model/gen_cases.py --check` | regenerates tests/cases and compares |
 
