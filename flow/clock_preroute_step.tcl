@@ -57,10 +57,10 @@ foreach pin $hop_pins {
 }
 set ::clock_preroute_watch $hop_pins
 
-# Block met3 over the banks' pin-access bands and their double spacing with
-# BGS_CLOCK_BAND_BLOCK = 1. A level net routed along a bank's edge there
-# leaves the bank's met4 pins no met3 to drop to, and the main route then
-# ended with 18 violations at bank A0's south pins (runs/release_1_7.rst).
+# Block met3 over the pin-access bands of every bank's north and south edges
+# and their double spacing with BGS_CLOCK_BAND_BLOCK = 1 (the default). A
+# level net routed along a bank's edge there leaves the bank's met4 pins no
+# met3 to drop to, and the main route then ends with violations at those pins.
 set bands {}
 if {$::env(BGS_CLOCK_BAND_BLOCK)} {
   set met3 [[ord::get_db_tech] findLayer met3]

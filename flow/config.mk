@@ -119,8 +119,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export BGS_PREROUTE_ROUNDS = 6
 export BGS_PREROUTE_ANTENNA_SHARE = 0.9
 # 1 blocks met3 over the banks' pin-access bands while the pre-route routes
-# the clock nets; not yet through a full build, so off by default
-export BGS_CLOCK_BAND_BLOCK ?= 0
+# the clock nets, so that no clock wire lies where the banks' met4 pins drop
+# to met3 (flow/clock_preroute_step.tcl)
+export BGS_CLOCK_BAND_BLOCK ?= 1
 export BGS_ROUTED_SLEW_MARGIN = 35
 export BGS_ROUTED_CAP_MARGIN = 35
 export BGS_ROUTED_HOLD_MARGIN = 0.15
