@@ -783,7 +783,8 @@ call to the next in a session (runs/rule1_preroute.rst):
    * - Pre-route round 1 (``flow/clock_preroute_step.tcl``)
      - ``5_1_grt_global.odb``
      - the repairs of ``flow/route_repair.tcl`` on the global routes, then
-       the 219 nets above the gates routed alone on met3 and met4. Each clean
+       the 219 nets above the gates routed globally again on their own, with
+       every other net set aside, and in detail on met3 and met4. Each clean
        net is frozen: its wire is saved as a property of the net, rebuilt
        once and compared code for code with the routed wire (FLW-36 stops
        the step on a difference), and kept as widened special wiring.
@@ -817,14 +818,21 @@ call to the next in a session (runs/rule1_preroute.rst):
      - ``5_2_route.odb``; then fill cells and ``5_route.odb``, and the rule
        check on ``5_2_route_main.odb`` and ``5_2_route.odb``
 
-The main route does not stop on violations that its router leaves. A level
-net that the pre-route lays on met3 along a bank's edge inside the pin-access
-band closes the band's met3 to the bank's met4 pins (runs/release_1_7.rst).
-With ``BGS_CLOCK_BAND_BLOCK=1`` the pre-route rounds block met3 over every
-bank's north and south bands, 2.6 um deep, while they route the clock nets,
-and remove the blocks before the main route. On the release 1.7 build's
-clock tree the main route then ended with no violation. The switch is off
-until a full build has passed with it.
+The first round drops the global route step's guides of the nets above the
+gates and routes them globally again with every other net set aside. On
+guides shared with the signal nets, a level net can take a channel between
+banks far out of its way around their congestion, and its slew and delay
+at ss grow with the wire. The other nets are routed globally around the
+frozen clock wiring in the last round in any case.
+
+While the pre-route rounds route the clock nets, met3 is blocked over every
+bank's north and south pin-access bands, 2.6 um deep to take in the double
+spacing, and the blocks are removed before the main route. A level net laid
+on met3 along a bank's edge inside the band would leave the bank's met4 pins
+no met3 to drop to, and the main route would end with violations there.
+``BGS_CLOCK_BAND_BLOCK=0`` leaves the bands open. The main route does not
+stop on violations that its router leaves; the sign-off's routing check and
+the rule check read them.
 
 With ``BGS_CLOCK_PREROUTE=0`` the step builds release 1.3's route instead,
 which is kept as the fallback, in two sessions:

@@ -77,8 +77,20 @@ if {$::env(BGS_CLOCK_BAND_BLOCK)} {
   puts "Clock pre-route round $round: met3 blocked over [llength $bands] pin-access bands"
 }
 
+# Route the nets above the gates globally on their own in the first round.
+# On the global route step's guides, which share the channels with every
+# signal net, a level net took a channel 600 um out of its way.
+if {$round == 1} {
+  set rule [$block findNonDefaultRule clock_double_spacing]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      $net clearGuides
+    }
+  }
+}
+
 # Route and freeze the nets above the gates
-set outcome [clock_preroute $reports/5_1_preroute_drc_$round.rpt [expr {$round > 1}]]
+set outcome [clock_preroute $reports/5_1_preroute_drc_$round.rpt 1]
 set unresolved [dict get $outcome unresolved]
 set over_inputs [dict get $outcome over_inputs]
 set over_layers [dict get $outcome over_layers]
