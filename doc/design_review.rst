@@ -25,8 +25,9 @@ trial and from release 1.4's own build, SO-15 to SO-17 those found while
 closing them for release 1.5, and SO-18 to SO-20 those found while making
 the pre-route the default for release 1.6. They come from those runs and
 trials, not from a separate review. RT-1 is a fault of the APB bridge found
-in simulation after release 1.6, and SO-21 the fault that the release 1.7
-build of its repair showed.
+in simulation after release 1.6, SO-21 the fault that the release 1.7
+build of its repair showed, and SO-22 the cause of the later clock of the
+band block build that mended it.
 
 The last column names the testbench run or flow check that you can rerun to
 see the case covered.
@@ -769,9 +770,26 @@ see the case covered.
        router violations, m4.2 spacing and one LVS short, and the rule check
        as rule 3 at 2. Routing the named nets again on the routed database
        left 18 and 23.
-     - Open. ``BGS_CLOCK_BAND_BLOCK=1`` blocks met3 over every bank's bands
-       while the pre-route routes the clock nets. A trial with it took the
-       main route to 0 violations and rules 1 to 4 to 0; it stays off until
-       a full build passes with it.
+     - The pre-route blocks met3 over every bank's north and south bands,
+       2.6 um deep, while it routes the clock nets
+       (``BGS_CLOCK_BAND_BLOCK=1``, the default from 8dcb757). The band
+       block build of release 1.8 routed clean and signs off with rules 1
+       to 4 at 0.
      - Sign-off routing, drc and lvs, and ``scripts/check_rules.py``, on
-       the release 1.7 build (runs/release_1_7.rst)
+       the release 1.7 build and the band block build
+       (runs/release_1_7.rst, runs/release_1_8.rst)
+   * - SO-22
+     - minor
+     - The global route step's guides took the level net
+       ``clock_tree_0_0_1`` round ambient bank A1 through the channel west
+       of it (2,213 um of wire, 1,126 um the short way), since the clock
+       nets share those guides with every signal net. The slew at its loads
+       was 0.424 ns at ss, and the band block build's insertion at ss read
+       3.667 ns against release 1.6's 3.605 ns on a tree that the tree step
+       estimated 43 ps earlier.
+     - The first pre-route round routes the nets above the gates globally
+       again on their own, with every other net set aside (0a4e32e). On the
+       same tree the net then takes the channel east of A1, and the main
+       route's insertion at ss read 0.113 ns less.
+     - ``scripts/check_clock.py`` and ``scripts/clock_wire.py`` on the main
+       routes (runs/release_1_8.rst)

@@ -174,8 +174,9 @@ specification, section Timing budget.
 
 The specification allows the ``clk`` tree an insertion delay of at most
 3.5 ns from the ``clk`` pin to every register and macro clock pin, judged at
-ss, and a tree skew of at most 0.7 ns at every corner. Release 1.6 measures,
-with extracted parasitics (scripts/check_clock.py, both modes alike):
+ss, and a tree skew of at most 0.7 ns at every corner. The band block
+build of release 1.8 measures, with extracted parasitics
+(scripts/check_clock.py, both modes alike):
 
 .. list-table::
    :header-rows: 1
@@ -185,17 +186,17 @@ with extracted parasitics (scripts/check_clock.py, both modes alike):
      - Tree skew, no derate
      - Skew with derates less CRPR (for information)
    * - ``ss_100C_1v60``
-     - 3.605 ns (over the limit)
-     - 0.634 ns
-     - 0.849 ns
+     - 3.667 ns (over the limit)
+     - 0.621 ns
+     - 0.842 ns
    * - ``tt_025C_1v80``
-     - 2.060 ns
-     - 0.363 ns
-     - 0.485 ns
+     - 2.065 ns
+     - 0.338 ns
+     - 0.450 ns
    * - ``ff_n40C_1v95``
-     - 1.387 ns
-     - 0.231 ns
-     - 0.313 ns
+     - 1.392 ns
+     - 0.223 ns
+     - 0.294 ns
 
 The mean arrival at the registers of each corner is in the header of its
 Liberty view. Your chip clock tree must balance this insertion delay against
@@ -273,22 +274,14 @@ gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
 Open items
 ----------
 
-Release 1.6 passes the sign-off command and its release bars, with all
-four manufacturability rules at zero, and the clock figures above are its
-own. Its RTL is that before the bridge's repair, in which a transfer that
-the master leaves before ``apb_pready`` is performed again after a later
-``rst_n``. Do not take its views for the current RTL.
+The band block build of release 1.8 passes the sign-off command and its
+release bars, with all four manufacturability rules at zero, and the clock
+figures above are its own. It misses the clock insertion delay at ss
+(3.667 ns), which stands with its figure and cause in the repository's
+pending list.
 
-The current RTL has no layout that signs off. Its build (release 1.7 in the
-run records) fails the sign-off at the south pins of ambient bank A0 (router
-violations, met4 spacing in the kit's deck, one short in LVS, and rule 3 at
-2), so ``make handoff`` on it gives views of a layout that is not clean.
-Both builds miss the clock insertion delay at ss (3.605 ns on release 1.6,
-3.660 ns on the release 1.7 build). Each miss stands with its figure and
-cause in the repository's pending list.
-
-On release 1.6 the clock nets above the gates carry 193 antenna diodes
-(``diode_2``) beside their inputs. They load the tree like any other pin and are part of
+The clock nets above the gates carry 195 antenna diodes (``diode_2``)
+beside their inputs. They load the tree like any other pin and are part of
 the hand-off netlist.
 
 Every figure that passes through an SRAM rests on its typical-only Liberty

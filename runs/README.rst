@@ -456,3 +456,33 @@ not yet committed.
      - 0
      - -
      - release_1_7.rst
+   * - release 1.6 again, to the main route
+     - 1e992a9
+     - main route (0 violations)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - release_1_8.rst
+   * - band block build, clean checkout
+     - 8dcb757 (pending of e8beffe for the release bars)
+     - GDS, sign-off (PASS, release bars pass)
+     - +0.234
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 329,403
+     - release_1_8.rst
+   * - own global route trial, from the band block build's tree
+     - working tree (the change of 0a4e32e)
+     - main route (0 violations, rules 1 to 4 at 0)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - release_1_8.rst
