@@ -772,12 +772,11 @@ see the case covered.
        left 18 and 23.
      - The pre-route blocks met3 over every bank's north and south bands,
        2.6 um deep, while it routes the clock nets
-       (``BGS_CLOCK_BAND_BLOCK=1``, the default from 8dcb757). The band
-       block build of release 1.8 routed clean and signs off with rules 1
-       to 4 at 0.
-     - Sign-off routing, drc and lvs, and ``scripts/check_rules.py``, on
-       the release 1.7 build and the band block build
-       (runs/release_1_7.rst, runs/release_1_8.rst)
+       (``BGS_CLOCK_BAND_BLOCK=1``, the default from 8dcb757). Release
+       1.8 and its band block build routed clean and sign off with rules 1
+       to 4 at 0, with no clock wire in any band.
+     - Sign-off routing, drc and lvs, ``scripts/check_rules.py`` and
+       ``scripts/clock_bands.py``, on release 1.8 (runs/release_1_8.rst)
    * - SO-22
      - minor
      - The global route step's guides took the level net
@@ -789,7 +788,7 @@ see the case covered.
        estimated 43 ps earlier.
      - The first pre-route round routes the nets above the gates globally
        again on their own, with every other net set aside (0a4e32e). On the
-       same tree the net then takes the channel east of A1, and the main
-       route's insertion at ss read 0.113 ns less.
-     - ``scripts/check_clock.py`` and ``scripts/clock_wire.py`` on the main
-       routes (runs/release_1_8.rst)
+       same tree the net then takes the channel east of A1 (1,126 um), and
+       release 1.8 reads 3.521 ns at ss.
+     - ``scripts/check_clock.py`` and ``scripts/clock_wire.py`` on release
+       1.8 and the band block build (runs/release_1_8.rst)

@@ -174,8 +174,8 @@ specification, section Timing budget.
 
 The specification allows the ``clk`` tree an insertion delay of at most
 3.5 ns from the ``clk`` pin to every register and macro clock pin, judged at
-ss, and a tree skew of at most 0.7 ns at every corner. The band block
-build of release 1.8 measures, with extracted parasitics
+ss, and a tree skew of at most 0.7 ns at every corner. Release 1.8
+measures, with extracted parasitics
 (scripts/check_clock.py, both modes alike):
 
 .. list-table::
@@ -186,17 +186,17 @@ build of release 1.8 measures, with extracted parasitics
      - Tree skew, no derate
      - Skew with derates less CRPR (for information)
    * - ``ss_100C_1v60``
-     - 3.667 ns (over the limit)
-     - 0.621 ns
-     - 0.842 ns
+     - 3.521 ns (over the limit)
+     - 0.590 ns
+     - 0.799 ns
    * - ``tt_025C_1v80``
-     - 2.065 ns
-     - 0.338 ns
-     - 0.450 ns
+     - 2.024 ns
+     - 0.353 ns
+     - 0.472 ns
    * - ``ff_n40C_1v95``
-     - 1.392 ns
-     - 0.223 ns
-     - 0.294 ns
+     - 1.363 ns
+     - 0.230 ns
+     - 0.310 ns
 
 The mean arrival at the registers of each corner is in the header of its
 Liberty view. Your chip clock tree must balance this insertion delay against
@@ -274,13 +274,12 @@ gate open. ``test_mode`` bypasses the reset synchronizers, so you must keep
 Open items
 ----------
 
-The band block build of release 1.8 passes the sign-off command and its
-release bars, with all four manufacturability rules at zero, and the clock
-figures above are its own. It misses the clock insertion delay at ss
-(3.667 ns), which stands with its figure and cause in the repository's
-pending list.
+Release 1.8 passes the sign-off command and its release bars, with all
+four manufacturability rules at zero, and the clock figures above are its
+own. It misses the clock insertion delay at ss by 21 ps (3.521 ns), which
+stands with its figure and cause in the repository's pending list.
 
-The clock nets above the gates carry 195 antenna diodes (``diode_2``)
+The clock nets above the gates carry 197 antenna diodes (``diode_2``)
 beside their inputs. They load the tree like any other pin and are part of
 the hand-off netlist.
 

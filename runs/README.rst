@@ -486,3 +486,13 @@ not yet committed.
      - 0
      - -
      - release_1_8.rst
+   * - release 1.8, clean checkout
+     - 0a4e32e (checks and pending of e8beffe)
+     - GDS, sign-off (PASS, release bars pass)
+     - +0.097
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 329,412
+     - release_1_8.rst

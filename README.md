@@ -9,23 +9,19 @@ probability, removes the pile-up-shaped expected background from every bin
 and streams the row to the peak detector on a 128-bit valid/ready bus. It has
 eight 512x32 SRAM macros and is configured over APB3 on its own clock.
 
-![Routed layout of the band block build](runs/route_release_1_8_band.png)
+![Routed layout of release 1.8](runs/route_release_1_8.png)
 
-The picture is the finished layout of the band block build (macros blue,
-cell density grey, clock cells orange, pins red); runs/release_1_8.rst
-records that run.
+The picture is the finished layout of release 1.8 (macros blue, cell
+density grey, clock cells orange, pins red); runs/release_1_8.rst records
+that run.
 
 ## State of the design
 
-The layout of the head's RTL built by `make signoff` from a clean checkout
-of commit 8dcb757, the band block build, passes the sign-off command with
-its release bars (SIGNOFF PASS), with all four manufacturability rules at
-zero. The clock insertion delay at ss is the one target that it misses
-(3.667 ns against 3.5 ns). Its cause is one level net whose global route
-went round bank A1. The head's flow (commit 0a4e32e) routes the clock nets
-above the gates globally on their own in the first pre-route round, which
-takes that net the short way round. That flow has not yet been through a
-full `make signoff`.
+Release 1.8 is the layout of the head's RTL, built by `make signoff` from a
+clean checkout of commit 0a4e32e. It passes the sign-off command with its
+release bars (SIGNOFF PASS), with all four manufacturability rules at zero.
+The clock insertion delay at ss is the one target that it misses, by
+21 ps (3.521 ns against 3.5 ns).
 
 Closed: the testbench (9 runs, mutants and coverage), the proof that covers
 the one surviving mutant, equivalence of the final netlist to the
@@ -36,19 +32,19 @@ antennas, clock pin slew at tt, scan shift through all eight chains, the
 four-state reset, clock tree skew, and rules 1 to 4.
 
 Open: the clock insertion delay at ss, which stands in signoff/pending with
-its figure. The best figure is release 1.2's 3.545 ns, from the third of
-three tree designs, with a lower bound of about 2.1 ns (runs/clock_tree.rst).
+its figure. Three tree designs have missed it, and a lower bound on this
+floorplan is about 2.1 ns (runs/clock_tree.rst).
 
 ## Targets and results
 
-Figures of the band block build (flow of commit 8dcb757, sign-off and
-release bars with the pending list of e8beffe, runs/release_1_8.rst).
+Figures of release 1.8 (flow of commit 0a4e32e, sign-off checks and release
+bars with the pending list of e8beffe, runs/release_1_8.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars pass | `signoff run signoff/bgs.toml --release` |
-| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.234 ns at ss in func (worst of both modes), +3.441 at tt, +4.335 at ff | sign-off |
-| Hold | 50 ps uncertainty, ss and ff | +0.281 ns at ss (shift), +0.157 at tt (shift), +0.084 at ff (both modes) | sign-off |
+| Core clock at ss 1.60 V 100 C | 75 MHz, 0.4 ns setup uncertainty | setup +0.097 ns at ss in func (worst of both modes), +3.430 at tt, +4.325 at ff | sign-off |
+| Hold | 50 ps uncertainty, ss and ff | +0.323 ns at ss, +0.181 at tt, +0.099 at ff (worst of both modes, each in shift) | sign-off |
 | Cells | about 37,000 | 30,633 logic cells in the final netlist | sign-off size check |
 | Starting utilization, outline | 45%, 3:2 | 44.5% of the final synthesis in the outline fixed at RTL freeze (45.0% there): core 2,917.32 x 1,944.80 um, die 2,937.56 x 1,966.56 um | floorplan |
 | Accumulation rate | 4 events a cycle | 4.0 (24,000 in 6,000 cycles) | bench workload |
@@ -56,11 +52,11 @@ release bars with the pending list of e8beffe, runs/release_1_8.rst).
 | First beat after row end | under 64 cycles | 49 cycles | bench |
 | E_k against N p (1-p)^k | within one count | 0.62 counts worst (two generators) | model/check_bound.py |
 | Mutants, coverage | 85% of 30, 70% of 20 control; 90% | 29 of 30 (the survivor proven equivalent by `make proof`), 20 of 20; 99.6% lines and branches | sign-off |
-| Clock insertion | at most 3.5 ns | 3.667 ns at ss, 2.065 at tt, 1.392 at ff, both modes (missed at ss; best 3.545 ns on release 1.2) | scripts/check_clock.py |
-| Clock skew | at most 0.7 ns | tree skew 0.621 ns at ss, 0.338 at tt, 0.223 at ff, both modes | scripts/check_clock.py |
-| Clock pin slew | 150 ps at tt (sign-off) | 122.4 ps at the worst of 3,698 pins, none over | sign-off clocks |
+| Clock insertion | at most 3.5 ns | 3.521 ns at ss, 2.024 at tt, 1.363 at ff, both modes (missed at ss by 21 ps) | scripts/check_clock.py |
+| Clock skew | at most 0.7 ns | tree skew 0.590 ns at ss, 0.353 at tt, 0.230 at ff, both modes | scripts/check_clock.py |
+| Clock pin slew | 150 ps at tt (sign-off) | 121.9 ps at the worst of 3,698 pins, none over | sign-off clocks |
 | Clock gating | throughout | 93.0% of 3,697 flip-flops behind a gate | scripts/clock_gating.py |
-| Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 98.6 mW with the macros' allowance | sign-off |
+| Static IR drop | 2% per rail at 6 mW a macro | 0.31% (5.6 mV), estimate, at 98.5 mW with the macros' allowance | sign-off |
 | Power | | 50.4 mW at tt on the workload: 8.8 mW clock tree, 33.3 mW macros (estimate), 8.3 mW logic | scripts/power_workload.sh |
 | Manufacturability rules | four counts of zero | 0 / 0 / 0 / 0 (rule 1 also 0 under the strict reading) | scripts/check_rules.py |
 | Antennas | none over the ratio (sign-off) | none | sign-off antenna |
@@ -98,6 +94,7 @@ to the floorplan and scan targets, and runs `signoff run --early` on it.
 | `scripts/power_workload.sh` | power at tt from the workload's activity, by unit |
 | `scripts/leaf_load.py`, `scripts/antenna_step.py` | the clock gates' routed against estimated leaf loads, and the antenna ratios of the clock nets above the gates on their global and detailed routes |
 | `scripts/clock_wire.py` | routed wire of each clock net above the gates, for one or more layouts side by side |
+| `scripts/clock_bands.py` | clock wire on met3 in the banks' pin-access bands of a routed database (`--plant` adds one, which must make it fail) |
 | `scripts/wire_round_trip.tcl` | every routed wire of a database saved and rebuilt as the clock pre-route does, and compared (`BGS_PLANT=move` or `drop` plants a fault that must stop it) |
 | `scripts/pin_picture.py`, `scripts/pin_guides.py` | a picture of one pin with its guides and access points, and a listing of a net's guides and access points (runs/rule1_preroute.rst) |
 | `scripts/route_repair_nets.py`, `scripts/violation_trial.tcl` | the nets around a route's violations, and a trial that routes them again; kept outside the flow and CI, and run at commit 4842f57 on that commit's build (runs/release_1_7.rst) |
